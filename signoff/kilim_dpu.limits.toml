@@ -1,0 +1,64 @@
+# Kilim-DPU top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 64000
+
+[limits]
+ir_drop_pct = 2.2
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = ["bin_*"]
+modes = ["func"]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12
