@@ -443,7 +443,8 @@ acknowledged and ignored. A register-port reset in that time leaves the
 staging registers and the request as they are, and the handshake completes
 when the core answers. So the core always loads the values that were in the
 staging registers when the apply was requested. When the core is held in
-reset, the request waits, and the core answers it after its reset ends.
+reset, the request waits, and the core answers it after its reset ends,
+unless a register-port reset cancels it first (see `Resets`_).
 
 Readiness
 ~~~~~~~~~
@@ -486,6 +487,12 @@ started is answered after the reset ends. After a register-port reset alone the
 core keeps its configuration and goes on processing; only the staging
 registers return to their reset values, unless an apply was pending.
 
+A register-port reset that meets a pending apply keeps the staging registers
+for the whole length of the reset, even when the handshake ends before the
+reset does. If the register-port reset comes while the core is in reset, the pending apply is
+cancelled and the staging registers return to their reset values, so that a
+power-up state that looks like a pending apply never survives.
+
 If ``reg_rst_n`` is first sampled high on ``reg_clk`` edge t, the port serves a
 request sampled on edge t+2 or later. If ``rst_n`` is first sampled high on
 ``clk`` edge t, the core can see an apply request from edge t+2 on; bursts are
@@ -502,7 +509,9 @@ Shared resources
    * - a staging write or apply request while an apply is pending
      - acknowledged and ignored
    * - a register-port reset while an apply is pending
-     - the staging registers and the request hold; the handshake completes
+     - the staging registers and the request hold and the handshake
+       completes; if the core is in reset, the apply is cancelled and the
+       staging registers return to their reset values
    * - a core reset during the handshake
      - the core answers the request again after its reset, with the same
        frozen values
