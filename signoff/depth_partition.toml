@@ -1,0 +1,34 @@
+# Depth partition sign-off
+include = "signoff/depth_partition.limits.toml"
+design = "designs/depth_partition.json"
+patience = 3
+
+[files]
+synth = "build/depth_partition/1_synth.v"
+def = "build/depth_partition/final.def"
+gds = "build/depth_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/depth_partition.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/depth_partition.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
