@@ -204,7 +204,9 @@ in the window's first cycle, in this order:
    opens a sweep, the core is armed when its ``smp_pixel`` is 0 and disarmed
    otherwise, and a disarm sets ``SWEEP_ORDER``. While disarmed, every window
    is dropped with no further status bit. The core is disarmed by a core reset
-   and whenever it turns not ready.
+   and whenever it turns not ready. With ``SWEEP_FRAMES`` = 4 every burst
+   starts from zero and emits, so no window opens a sweep and the core is
+   armed whenever it is ready.
 3. First-cycle tags. A first cycle whose ``smp_frame`` is not a multiple of 4,
    or whose ``smp_sweep_start`` differs from (``smp_frame`` < 4), drops the
    window and sets ``BURST_ERROR``.

@@ -110,6 +110,7 @@ module stream_input
   logic [GROUP_BITS-1:0] s1_group;
   logic first;
   logic opens_sweep;
+  logic single_group;
   logic pixel_zero;
   logic armed_now;
   logic tags_good;
@@ -125,9 +126,12 @@ module stream_input
   assign first = s1_valid && !window_open;
 
   // First-cycle checks in their order
-  assign opens_sweep = s1_sweep_start && !prev_start;
+  // With one frame group a sweep every burst starts from zero and emits, so
+  // no sweep boundary can be seen and none is needed: the core stays armed.
+  assign single_group = last_group == '0;
+  assign opens_sweep = s1_sweep_start && !prev_start && !single_group;
   assign pixel_zero = s1_pixel == '0;
-  assign armed_now = opens_sweep ? pixel_zero : armed;
+  assign armed_now = single_group || (opens_sweep ? pixel_zero : armed);
   assign tags_good = (s1_frame[1:0] == 2'd0) && (s1_sweep_start == (s1_group == '0));
   assign hit_current = s1_group == current_group;
   assign hit_next = (s1_group == next_group) && next_filled;
@@ -192,6 +196,8 @@ module stream_input
       end
       if (!ready) begin
         armed <= 1'b0;
+      end else if (single_group) begin
+        armed <= 1'b1;
       end else if (first && opens_sweep) begin
         armed <= pixel_zero;
       end
