@@ -1,0 +1,36 @@
+# Synthesis of one level
+
+set design $env(DESIGN)
+set netlist $env(NETLIST)
+set report_dir $env(REPORT_DIR)
+file mkdir $report_dir
+set_thread_count 8
+
+# Read the slow corner, LVT first
+# Flops without a scan twin, falling-edge flops, latches and the scan flops stay out, because the layout swaps DFFHQN for SDFH after the floorplan.
+# The RTL instantiates ICGx2 itself, so only the other clock gates are barred.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+    ICGx1_* ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* *_ASAP7_75t_SL}
+read_liberty -dont_use $dont_use {*}$env(SYNTH_LIBS)
+
+# Keep every register by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read and link the RTL
+read_rtl -top $design {*}$env(RTL_FILES)
+link_design $design
+
+# Read the constraints
+read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+
+# Build the netlist
+synthesize -effort medium
+
+# Write the reports and netlist
+report_design_area > $report_dir/synth_area.rpt
+report_cell_usage -flat > $report_dir/synth_cells.rpt
+report_checks -path_count 10 > $report_dir/synth_timing.rpt
+write_netlist $netlist
+puts "synthesis: wrote $netlist"

@@ -1,0 +1,24 @@
+# Tool commands
+
+THREADS := 8
+
+# Synthesis: $(call synthesize,TOP,NETLIST,REPORT_DIR,SDC,RTL,LIBERTY)
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize = DESIGN=$(1) NETLIST=$(2) REPORT_DIR=$(3) SDC_FILE=$(4) RTL_FILES="$(5)" SYNTH_LIBS="$(6)" \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }; \
+	grep -E '^(synthesis:|Note: \[FLOW-04[06]\])' $(3)/synth.log
+
+# Place and route: $(call layout,SCRIPT,BUILD_DIR,LOG)
+PNR_TOOL := laypnr
+PNR_OPTIONS := -threads $(THREADS) -no_splash -exit
+layout = BUILD_DIR=$(2) $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+	grep -E '^(flow|scan):' $(3)
+
+# Simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Settings that count as inputs of a stage
+SYNTH_COMMAND := $(SYNTH_TOOL) $(SYNTH_SCRIPT) threads=$(THREADS)
+PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS)
