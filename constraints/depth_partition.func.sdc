@@ -1,0 +1,4 @@
+# Depth partition, functional mode
+
+set sdc_mode func
+source constraints/depth_partition.sdc
