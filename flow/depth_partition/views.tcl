@@ -1,0 +1,29 @@
+# Partition abstract and timing views
+
+source flow/depth_partition/setup.tcl
+
+# Read one corner a session
+# With several corners loaded, every view would get the slow clock-to-output and hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+foreach file [kit_liberty $corner {L SL} $macros] {
+    read_liberty $file
+}
+read_db $build_dir/7_place.odb
+
+# Read the constraints without port drivers
+# write_timing_model would count the clock port's driver into every arc.
+set port_drivers 0
+read_sdc $sdc_file
+kit_wires
+estimate_parasitics -placement
+
+file mkdir $build_dir/views
+set corner_name [string tolower $corner]
+write_timing_model -library_name ${design}_$corner_name $build_dir/views/${design}_$corner_name.lib
+puts "flow: wrote $build_dir/views/${design}_$corner_name.lib"
+
+# Write the abstract once, from the slow session
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    puts "flow: wrote $build_dir/views/$design.lef"
+}
