@@ -24,6 +24,24 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# Port budgets: 45% of the period inside the sending partition, 55% inside the receiving one
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3333]
+output_ns = [0.0, 0.4074]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,5 @@
 # Kilim-DPU top-level sign-off
-include = "signoff/kilim_dpu.limits.toml"
+include = ["signoff/kilim_dpu.limits.toml", "build/kilim_dpu/power_sources.toml"]
 design = "designs/kilim_dpu.json"
 patience = 4
 
@@ -28,7 +28,13 @@ model = ["models/fakeram7_256x32.sv"]
 name = "depth_partition"
 lef = "build/depth_partition/views/depth_partition.lef"
 gds = "build/depth_partition/final.gds"
-lib = { slow = "build/depth_partition/views/depth_partition_SS.lib", typical = "build/depth_partition/views/depth_partition_TT.lib", fast = "build/depth_partition/views/depth_partition_FF.lib" }
+lib = { slow = "build/depth_partition/views/depth_partition_ss.lib", typical = "build/depth_partition/views/depth_partition_tt.lib", fast = "build/depth_partition/views/depth_partition_ff.lib" }
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
