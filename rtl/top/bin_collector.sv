@@ -17,11 +17,18 @@ module bin_collector
   output logic [EAST_BITS-1:0] bin_data
 );
 
+  logic local_reset;
   logic take;
+
+  // Register the reset here, at the east edge, so that no path runs from the
+  // reset pin across the die to the collector.
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
 
   // Gate the data so that the port stays at zero between words whatever the
   // partitions hold.
-  assign take = row_valid && !reset;
+  assign take = row_valid && !local_reset;
 
   always_ff @(posedge clk) begin
     bin_valid <= take;
