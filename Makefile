@@ -107,7 +107,26 @@ partition-early: $(PART_DIR)/7_place.odb
 # Top level
 # ---------------------------------------------------------------------------
 
-.PHONY: top-place
+include flow/kilim_dpu/rules.mk
 
-top-place:
-	@echo "top-place: the top level flow is not written yet"; exit 1
+# ---------------------------------------------------------------------------
+# Tests and continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: model-test bench signoff-front ci
+
+# Check the reference model against hand-worked cases
+model-test:
+	python3 tests/test_model.py
+
+# Run every bench run on the RTL
+bench:
+	tests/run_bench.sh
+
+# Lock, design and bench checks of the sign-off command at both levels
+signoff-front:
+	signoff run signoff/depth_partition.toml --only lock,design,bench --out build/signoff/front/depth_partition
+	signoff run signoff/kilim_dpu.toml --only lock,design,bench --out build/signoff/front/kilim_dpu
+
+ci: model-test signoff-front partition-place partition-check partition-early top-place top-check top-early
+	@echo "ci: done"
