@@ -452,6 +452,7 @@ class Checker:
             net = net_of.get(("PIN", port))
             length = 0
             ended = None
+            blocks = 0
             while net is not None:
                 stops = next_stops(net)
                 if len(stops) != 1:
@@ -463,17 +464,18 @@ class Checker:
                 if pin.startswith("scan_in"):
                     # A hardened block's own chains are checked at its level
                     net = net_of.get((instance, pin.replace("scan_in", "scan_out")))
+                    blocks += 1
                     continue
                 if instance in seen:
                     break
                 seen.add(instance)
                 length += 1
                 net = net_of.get((instance, "QN")) or net_of.get((instance, "Q"))
-            chains.append((port, length, ended))
+            chains.append((port, length + blocks, ended))
         broken = [chain for chain in chains if chain[2] is None or chain[1] == 0]
         wanted = self.targets["chains"]
         self.report(len(chains) >= wanted and not broken, "scan chains",
-                    "%d chains, lengths %s, %d broken %s" % (len(chains), [chain[1] for chain in chains], len(broken), broken[:3]))
+                    "%d chains, lengths %s (a hardened block counts as one), %d broken %s" % (len(chains), [chain[1] for chain in chains], len(broken), broken[:3]))
         loose = [name for name in flops if name not in seen]
         self.report(not loose, "flops on chains", "%d of %d flip-flops on no chain %s" % (len(loose), len(flops), loose[:4]))
 
