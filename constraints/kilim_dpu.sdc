@@ -62,12 +62,12 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$core_outside -min 0 [get_ports bin_*]
 
     # Budget the core scan chains and test controls
-    # The chains only shift in scan_shift. In func they carry no traffic and get a zero budget each way, so that every port is still timed.
+    # The chains only shift in scan_shift. In func they carry no traffic and get a token budget of 50 ps each way, so that every port is still timed.
     set core_scan_inputs [get_ports [concat {scan_en test_mode} $core_scan_in]]
     set core_scan_outputs [get_ports $core_scan_out]
-    set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+    set_input_delay {*}$core_outside -max 50 $core_scan_inputs
     set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-    set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+    set_output_delay {*}$core_outside -max 50 $core_scan_outputs
     set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
     # Bound the asynchronous resets

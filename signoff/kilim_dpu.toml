@@ -33,8 +33,8 @@ lib = { slow = "build/depth_partition/views/depth_partition_ss.lib", typical = "
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
