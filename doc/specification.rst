@@ -260,3 +260,104 @@ Full scan. The RTL declares the scan ports with outputs tied low; the flow
 swaps flip-flops for scan flip-flops after the floorplan and stitches the
 chains by placement, each chain in one clock domain. ``scan_en`` gets a buffer
 tree.
+
+Size
+----
+
+The first synthesis at full size (``BINS`` = 8) replaced the plan's estimates.
+Both levels came in below them, because the lanes multiply a 16-bit sample by
+16-bit twiddle parts and the twiddle engine is sequential. Nothing was added
+to reach the estimates, so the planned size of the block is now the measured
+one, about 209,000 cells with its 136 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Registers
+     - Cell area
+   * - ``depth_partition``
+     - 36,000 cells
+     - 23,320 cells
+     - 3,559
+     - 3,182 um2 and 4,845.5 um2 of macros
+   * - ``kilim_dpu`` (own logic)
+     - 32,000 cells
+     - 22,182 cells
+     - 6,290
+     - 3,197 um2
+   * - block
+     - 320,000 cells
+     - 208,742 cells
+     - 34,762
+     -
+
+Both figures are from synthesis at the slow corner with LVT cells, before scan
+flops and layout buffers. The tables of the twiddle engine (3,072 bits) and
+the four row copies of the stream are the bulk of the top's registers.
+
+Floorplan
+---------
+
+The partition is sized from its synthesis area at the specification's 62%
+starting utilization, counted as sign-off counts it (cells, taps and macros
+over the core). Its height is set by the bin memories: two upright
+``fakeregfile_128x64`` (33.6 um each) one above the other, with a 5.4 um
+channel between them and a row margin, give a core 72.6 um tall. The width
+then follows from the area: 8,220 um2 at 62% needs a core of 182.6 um, and
+the outline is 183.8 x 73.7 um.
+
+Inside the partition the entry registers and the background memory sit at
+the west end. The four lanes follow from west to east as vertical slices. A
+lane's logic column lies between two columns of bin memories, whose pin
+edges face it: the memories west of the column are mirrored (pins east), and
+those east of it are not (pins west). Each pair of neighbouring lanes shares
+one column of two back-to-back memories. The ``dl_*`` and ``ub_*`` pins are on
+the west edge and their ``fw_*`` and ``bin_*`` partners on the east edge at
+exactly the same heights, on M4 and M6, so a connection between the two
+columns of the top is a straight wire. ``clk``, ``rst``, ``side`` and the scan
+ports are on the north edge on M5.
+
+The top level has four rows of two partitions with 10 um channels. Rows 1
+and 3 are mirrored north to south so that two rows share a channel for clock
+and scan. The outline is fixed by the integration at 1.6:1 with the short
+edges west and east. Four rows and three channels set the height at 331.8 um
+(with 2.4 um margins), so the die is 530.9 um wide. The two columns of
+partitions and the channel take 377.7 um and the east collector strip 7.3 um,
+which leaves a west strip of 143.7 um for the top's own logic: input
+registers, framing, twiddle engine and tables, row entry registers, register
+block and synchronizers. The plan's 20 um strip assumed partitions of
+240 um. The top's cells fill only about 7% of the west strip, and the placer
+gathers them near the west partitions' entry pins.
+
+Clock structure
+---------------
+
+Each partition builds its own tree from its north-edge clock pin, with the
+clock gates of the lanes as branch points, and with the memories' clock pins
+on the register tree. The top feeds the eight partition clock pins from the
+north edge and balances its own registers against the partitions' insertion
+delay, which their timing views give.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps over the
+memories, with its supply pins on M6. The top adds M7 straps down to those
+pins and an M8 and M9 mesh. Sign-off feeds the top's grid from a bump array on
+M9 at a 40 um pitch, alternating VDD and VSS, with each bump given as points
+on the M9 straps under its pad (104 bumps, 240 feed points per rail). The 3%
+limit is shared as 0.8% for the partition and 2.2% for the top.
+
+Revision 2
+----------
+
+The saturation flag is the only functional change of revision 2. A flagged
+sample is forced to zero in each lane's sample register, and the background
+update register holds its value over it. The flag is already registered in
+each lane's input stage in revision 1, so no flip-flop is added. Synthesized
+on the trial netlist, each lane grows from 4,978 to 5,009 cells and the
+background unit from 997 to 1,037, which is about 160 cells for the
+partition, within the ECO's limit of 250 added or moved cells.
