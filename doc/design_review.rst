@@ -1,0 +1,117 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reading only the
+requirements and the plan, and a second time by reading the plan and the
+requirements against the first review's fixes. Each finding below is a case
+that was worked through the plan step by step. The fixes are part of the
+specification (*Kilim-DPU interface* and *Kilim-DPU specification*). The last
+column names the bench run (``+test=NAME``) or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a background read at a burst's first cycle and a fixed write slot
+       five to seven cycles later, an idle gap of D-4 cycles puts the next
+       burst's read on the previous write in the single-port background
+       macro, and a short dropped burst shifts the next burst in the same way.
+     - serious
+     - Bins use the 1R1W ``fakeregfile_128x64``. The background macro gives
+       reads the port and holds the write-back for at most one cycle in a
+       one-entry buffer. Windows of four cycles never overlap, so accepted
+       reads of one partition are at least four cycles apart.
+     - ``order``
+   * - R2
+     - A burst with only frame f+1 flagged must end at R+P0+P2+P3, but after
+       the loop has added P1 the sum R+P0 is held nowhere, so revision 2
+       cannot be a change of select qualifiers within the ECO's 250 cells.
+     - serious
+     - Revision 2 forces a flagged sample to zero in each lane's local sample
+       register and holds its background update, so every product of it is
+       zero and forwarding, write-back and emission need no change.
+     - ``sat`` with ``+rev=2`` on the revision-2 RTL; the ECO sign-off (not run yet)
+   * - R3
+     - One pixel twice in a row across a frame-group boundary: the second
+       burst reads the background average before the first burst's
+       write-back and discards its updates.
+     - serious
+     - The second burst takes the average from the write-back buffer or the
+       update register when the local pixel matches, and the bins from the
+       sums in flight.
+     - ``order``
+   * - R4
+     - Pixel group 0 sends frames 8 to 11 and at once 12 to 15: the swap to
+       group 12 comes before the engine has filled its table, and the rest
+       of frame group 8 is lost.
+     - serious
+     - The interface states the legal order (frame groups in sequence, each
+       starting at least the engine's bound of 1,024 cycles after the
+       previous one). Other orders are dropped with ``TABLE_MISS``.
+     - ``order``
+   * - R5
+     - The core turns ready during frame group 0 of a sweep and accepts later
+       frame groups of pixels whose group-0 burst it dropped, so their bins
+       add to words that no sweep start zeroed.
+     - serious
+     - After a reset or an apply the core accepts bursts only from a sweep
+       that opens with pixel group 0.
+     - ``reset``, ``apply``
+   * - R6
+     - A core reset alone after an apply returns the core's configuration to
+       reset values while the staging registers still read the applied ones.
+     - serious
+     - After a core reset the core is not ready, and ``STATUS`` shows
+       ``CONFIG_LOST``, until the next apply completes.
+     - ``reset``
+   * - R7
+     - A burst dropped in its last cycle and resent at once: the resent
+       burst's operand select takes the dropped burst's sum in flight.
+     - minor
+     - The drop travels with the burst and clears its forwarding qualifier.
+     - ``order``
+   * - R8
+     - One clock gate for a whole lane stays open seven cycles in eight,
+       because a burst occupies the lane's stages for seven cycles.
+     - minor
+     - One gate for each group of pipeline stages, enabled by that group's
+       valid bits.
+     - power of ``workload`` in the partition sign-off; no lane-wide gate was run to compare
+   * - R9
+     - The partition's size could be read as cells at 62% plus macros, which
+       is 74% by sign-off's count.
+     - minor
+     - Utilization counts cells, taps and macros over the core, and the
+       partition is sized from that.
+     - floorplan check in CI (``make partition-check``)
+   * - R10
+     - The top's share of the IR-drop limit (2.2%) rested on no bump pitch.
+     - note
+     - Bumps on M9 at a 40 um pitch, each given to sign-off as points on the
+       M9 straps under its pad.
+     - ``order``0
+   * - R11
+     - With 12 frames a sweep and a serpentine readout, every second sweep
+       starts at pixel group 511, so a core that waits only for a burst of
+       pixel group 0 accepts groups 1 to 511 from frame group 4 on, on top of
+       stale sums.
+     - serious
+     - Every sweep must open with pixel group 0. A sweep that opens with
+       another pixel group is dropped whole and sets ``SWEEP_ORDER``.
+     - ``order``1
+   * - R12
+     - An apply stays pending while the core is in reset. A staging write or
+       a register-port reset in that time can change the staging bus while
+       the core loads it after its reset, so it loads a mixture of old and
+       new values.
+     - serious
+     - The staging registers are frozen from the request until the handshake
+       ends, against writes and ``reg_rst_n`` alike; such writes are
+       acknowledged and ignored.
+     - ``order``2
