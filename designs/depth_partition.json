@@ -46,7 +46,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=order",
+      "+test=apply",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=handshake",
+      "+test=sat",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0"

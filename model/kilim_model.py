@@ -205,7 +205,7 @@ class KilimModel:
         self.status.sweep_order = 0
         self.status.config_lost = 0
         self.ready = True
-        self.armed = False
+        self.armed = config.groups == 1
         self.window = None
         self.current_group = 0
         self.next_filled_at = -(1 << 40)
@@ -272,7 +272,11 @@ class KilimModel:
             return False
 
         # sweep arming
-        if inputs.start and not self.prev_start:
+        # A one-group sweep has the start tag on every burst, so no window
+        # opens a sweep and the core stays armed while it is ready.
+        if self.config.groups == 1:
+            self.armed = True
+        elif inputs.start and not self.prev_start:
             self.armed = inputs.pixel == 0
             if not self.armed:
                 self.status.sweep_order = 1

@@ -189,8 +189,12 @@ class Run:
         self.op(OP_READ, STATUS, expect & mask, mask)
         return expect
 
-    def reg_reset(self, cycles=4):
+    def reg_reset(self, cycles=4, core_in_reset=False):
         self.op(OP_REG_RESET, cycles)
+
+        # A register-port reset during a core reset cancels a pending apply.
+        if core_in_reset:
+            self.pending = None
         if self.pending is None:
             self.staging = dict(RESET_VALUES)
 
@@ -370,12 +374,6 @@ def subset(rng, count):
 def short_check(run, groups=3):
     """A few bursts of a one-group sweep, each emitted at once."""
     segment = run.segment()
-
-    # A one-group sweep has the start tag high on every burst, so a new sweep
-    # opens only after a window with it low. Send one first, which the
-    # disarmed core drops without a status bit.
-    if not run.models[1].armed and run.models[1].prev_start:
-        segment.burst(1, 1)
     pixels = [0] + run.rng.sample(range(1, 512), groups - 1)
     for pixel in pixels:
         segment.burst(pixel, 0)
@@ -446,11 +444,14 @@ def order(run):
 
     run.say("malformed bursts resent at once")
     segment = run.segment()
-    pixels = [0, 5, 6, 7, 9, 10, 12]
+    # Cover both bin memories of every partition, because a dropped burst
+    # must leave the stored sums of its pixel as they were.
+    pixels = [0, 5, 6, 7, 9, 10, 12, 300, 301, 386, 387, 510, 511]
     padded_group(segment, 0, pixels)
-    breaks = [dict(pixel=1), dict(start=1), dict(frame=0), dict(valid=0), dict(pixel=8), dict(frame=7)]
-    for position, change in zip([3, 1, 2, 3, 3, 1], breaks):
-        pixel = pixels[1 + breaks.index(change)]
+    breaks = [(3, dict(pixel=1)), (1, dict(start=1)), (2, dict(frame=0)), (3, dict(valid=0)),
+              (3, dict(pixel=8)), (1, dict(frame=7))]
+    for index, pixel in enumerate(pixels[1:]):
+        position, change = breaks[index % len(breaks)]
         segment.burst(pixel, 1)
         line = segment.lines[-4 + position]
         for key, value in change.items():
@@ -584,7 +585,7 @@ def apply_cases(run):
 
     # Hold the core in reset so that the apply stays pending for as long as
     # the register accesses take.
-    run.say("staging writes, a second apply and a register-port reset while an apply is pending")
+    run.say("staging writes and a second apply while an apply waits for a core reset")
     run.random_config(4)
     frozen = dict(run.staging)
 
@@ -593,9 +594,6 @@ def apply_cases(run):
         run.read(STATUS, APPLY_PENDING, APPLY_PENDING)
         run.random_config(12)
         run.apply()
-        for address in READ_MASKS:
-            run.read(address, frozen[address])
-        run.reg_reset()
         for address in READ_MASKS:
             run.read(address, frozen[address])
         run.read(STATUS, APPLY_PENDING, APPLY_PENDING)
@@ -608,6 +606,58 @@ def apply_cases(run):
     short_check(run, 6)
     for address in READ_MASKS:
         run.read(address, frozen[address])
+
+    run.say("register-port reset during a core reset cancels a pending apply")
+    run.random_config(4)
+    frozen = dict(run.staging)
+
+    def cancelled_apply(run):
+        run.apply()
+        run.random_config(12)
+        for address in READ_MASKS:
+            run.read(address, frozen[address])
+        run.read(STATUS, APPLY_PENDING, APPLY_PENDING)
+        run.reg_reset(core_in_reset=True)
+        run.read(STATUS, 0, APPLY_PENDING)
+        for address in READ_MASKS:
+            run.read(address)
+
+    segment = run.segment()
+    segment.reset(3000)
+    run.play(segment, during=[cancelled_apply])
+
+    # Wait longer than an apply takes, so that a request that survived the
+    # reset would show as READY or a cleared CONFIG_LOST.
+    run.status(settle=300)
+    segment = run.segment()
+    for pixel in [0] + run.rng.sample(range(1, 512), 5):
+        segment.burst(pixel, 0)
+    run.play(segment)
+    run.status()
+    for address in READ_MASKS:
+        run.read(address)
+
+    run.say("register-port reset while the core runs keeps a pending apply")
+    run.random_config(4)
+    frozen = dict(run.staging)
+    run.apply()
+    run.reg_reset()
+    for address in READ_MASKS:
+        run.read(address, frozen[address])
+    run.wait_ready()
+    run.status()
+    short_check(run, 6)
+    for address in READ_MASKS:
+        run.read(address, frozen[address])
+
+    run.say("one-group sweep armed after an apply, first burst of pixel group 7")
+    run.apply_and_wait()
+    run.status()
+    segment = run.segment()
+    for pixel in [7, 0] + run.rng.sample(range(8, 512), 4):
+        segment.burst(pixel, 0)
+    run.play(segment)
+    run.status()
 
     run.say("register-port reset alone")
     run.reg_reset()
@@ -825,7 +875,7 @@ def random_stream(run, seed):
     rng = run.rng
     for config in range(2):
         groups = rng.choice([1, 2, 3, 4, 5])
-        run.say(f"random legal stream, {groups} frame groups a sweep")
+        run.say(f"random legal stream, {groups} frame group{'s' if groups > 1 else ''} a sweep")
         run.random_config(4 * groups)
         run.apply_and_wait()
         segment = run.segment()
@@ -840,8 +890,13 @@ def random_stream(run, seed):
                     if last in chosen and rng.random() < 0.5:
                         pixels = [last] + [p for p in pixels if p != last]
                 begin = len(segment)
-                for pixel in pixels:
+                for index, pixel in enumerate(pixels):
                     flags = tuple(rng.getrandbits(4) if rng.random() < 0.3 else 0 for _ in range(4))
+
+                    # Send a burst that breaks in a later cycle first now and then.
+                    if (group or index) and rng.random() < 0.1:
+                        segment.burst(pixel, group)
+                        segment.lines[-rng.randint(1, 3)]["valid"] = 0
                     segment.burst(pixel, group, sat=flags)
                     if rng.random() < 0.4:
                         segment.idle(rng.randint(1, 6))
@@ -866,7 +921,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's case files from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--random-seeds", default="1,2", help="seeds of the random run")
+    parser.add_argument("--random-seeds", default="1,2,3,4", help="seeds of the random run")
     args = parser.parse_args()
     seeds = [int(seed) for seed in args.random_seeds.split(",") if seed]
     names = args.runs or list(RUNS) + [f"random_s{seed}" for seed in seeds]

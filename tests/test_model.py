@@ -139,12 +139,29 @@ class FramingTest(unittest.TestCase):
         return model
 
     def test_first_burst_must_be_pixel_zero(self):
-        print("sweep opened by pixel group 5")
+        print("sweep of two frame groups opened by pixel group 5")
+        model = self.ready_model(Config(sweep_frames=8, c1=0))
+        samples = [[1, 2, 3, 4]] * 4
+        words = run(model, burst(5, 0, samples) + burst(0, 0, samples) + burst(0, 4, samples))
+        self.assertEqual(words, {})
+        self.assertEqual(model.accepted_bursts, 0)
+        self.assertEqual(model.status.sweep_order, 1)
+
+    def test_one_group_sweep_armed_at_once(self):
+        print("one-group sweep armed at once, first burst of pixel group 5")
         model = self.ready_model()
+        self.assertTrue(model.armed)
         samples = [[1, 2, 3, 4]] * 4
         words = run(model, burst(5, 0, samples) + burst(0, 0, samples))
-        self.assertEqual(words, {})
-        self.assertEqual(model.status.sweep_order, 1)
+        self.assertEqual(sorted(words), [3 + 11, 7 + 11])
+        self.assertEqual(words[14].pixel, 5)
+        self.assertEqual(model.status.sweep_order, 0)
+
+        # a new apply leaves it armed, even after a window with the start tag
+        model.apply(ZERO_PHASE)
+        words = run(model, burst(7, 0, samples))
+        self.assertEqual([word.pixel for word in words.values()], [7])
+        self.assertEqual(model.status_word() & 0x407, 0x5)
 
     def test_short_burst(self):
         print("short burst followed by a good one")
