@@ -1,0 +1,13 @@
+# Command lines of the own checks
+
+CHECK_THREADS := 4
+
+# Layout session: $(call check_layout,SCRIPT,LOG), with the script's settings in the environment
+check_layout = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Equivalence of a layout netlist: $(call check_equiv,TOP,NETLIST,WORK_DIR,RTL,LIBERTY,CLOCKS)
+check_equiv = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_RTL="$(4)" EQUIV_LIBS="$(5)" EQUIV_CLOCKS="$(6)" CHECK_THREADS=$(CHECK_THREADS) \
+	tools/equiv.sh $(1) $(2) $(3)
+
+# Four-state simulation of a check bench: $(CHECK_SIM) FILE_LIST TOP
+CHECK_SIM := tools/check_sim.sh
