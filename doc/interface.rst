@@ -481,6 +481,10 @@ resets synchronously. With ``test_mode`` high the synchronizers are bypassed.
        and the apply request unless an apply is pending
      - ``reg_ack`` stays low and requests are not served
 
+At power-up both resets must be asserted, and ``rst_n`` must be released no
+earlier than ``reg_rst_n``. The core then never samples the register port's
+apply request before the register-port reset has cleared it.
+
 A reset of one domain alone leaves the other running. After a core reset
 alone, the staging registers still hold their values, the core shows
 ``CONFIG_LOST`` and is not ready until the next apply completes, and the

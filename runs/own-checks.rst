@@ -1,0 +1,212 @@
+Own checks: equivalence, scan shift, reset, flat timing and targets
+===================================================================
+
+These checks cover what the sign-off command leaves to the project. Each
+is a make target that prints its progress and ends with a PASS or FAIL
+line, and ``make own-checks`` runs them all. They read the last database
+of each level as it stands (``final``, ``9_route``, ``8_cts`` or
+``7_place``, in that order) and never start the layout flow. The tool
+command lines are in ``tools/checks.mk``, ``tools/equiv.sh`` and
+``tools/check_sim.sh``, and everything is written under ``build/checks/``.
+
+This record is of the run on the partition's ``final`` database (routed,
+with its extracted SPEF) and the top's ``8_cts`` database (clock tree built,
+not routed), with at most four threads.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Figures
+   * - ``equiv-partition``
+     - PASS
+     - equivalent, 17 macros compared at their pins, under a minute
+   * - ``equiv-top``
+     - PASS
+     - equivalent, eight partitions compared at their pins, under a minute
+   * - ``scan-shift``
+     - PASS
+     - partition 4 chains (889, 890, 890, 890 flops); top 36 chains
+       (214 to 2,026 flops), 4 s in all
+   * - ``reset-xcheck``
+     - FAIL
+     - idle outputs clean for 600 ``clk`` and 40 ``reg_clk`` cycles, but
+       ``STATUS`` reads unknown bits
+   * - ``flat-timing``
+     - FAIL
+     - hold -21.4 ps at FF and -12.7 ps at SS, setup met everywhere
+   * - ``targets``
+     - FAIL
+     - clock skew across the levels 118.9 ps, top IR report missing
+
+Equivalence
+-----------
+
+The proof takes the placed or routed netlist from the database, removes the
+scan outputs and the pinless cells (taps, fill, decap), and proves it
+against the RTL in mode replace with ``scan_en`` held at 0. The stages of a
+second synthesis run guide it. Both levels proved equivalent. The top's
+reference holds an x constant, so its job lets that x match either value.
+
+The first attempt, on a partition placed from older RTL, ran out of its
+20-minute budget with 66 points undecided (exit 2), and was counted as a
+failure. The script now says when its own synthesis differs from the
+level's ``1_synth.v``, which means that the layout is older than the RTL.
+At the top it differs today, and the proof still passes.
+
+Scan shift
+----------
+
+The testbench shifts a different pattern into every chain with ``scan_en``
+high and both clocks at 100 MHz, from an all-X start, in four states. An
+output must stay unknown until the chain's length has passed, and must
+then give the input of that many cycles earlier, inverted when the length
+is odd. The lengths are taken from the stitch logs, not from the netlist
+under test. The partition's 32 chains at the top are checked through the
+top netlist with the partition netlist in place.
+
+To show that a broken chain fails, a copy of the partition netlist was cut
+at the middle flop of chain 1 (its scan input tied low) with
+``scripts/scan_shift.py --cut 1``:
+
+.. code-block:: text
+
+   scan: cut chain 1 at flop 446 of 890 (\g_lane[0].u_lane.round_pixel[1]$_DFF_P_)
+   scan: chain 1, 890 flops, FAIL: 445 outputs known too early, 18 wrong from cycle 890
+   SCAN FAIL
+
+Reset
+-----
+
+The testbench runs the synthesized top netlist with the synthesized
+partition netlist, from an all-X start, holds ``rst_n`` for 16 ``clk``
+cycles and ``reg_rst_n`` for 4 ``reg_clk`` cycles (both asserted at time
+zero), and then watches the outputs. It also reads ``STATUS`` three times,
+which must return 0x2 (``CONFIG_LOST`` alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle outputs
+     - ``STATUS`` at 140, 260 and 380 ns
+   * - netlist, resets at minimum length
+     - 0 of 600 and 0 of 40 cycles failed
+     - ``0x00X``, ``0xXXX`` (bits 2:0), ``0xXXX``
+   * - netlist, ``rst_n`` held high in a copy
+     - 600 of 600 core cycles failed
+     - unknown
+   * - netlist, ``rst_n`` held for 80 cycles
+     - clean
+     - 0x2 each time
+   * - RTL, resets at minimum length
+     - clean
+     - 0x2 each time
+
+The unknown flags come from the apply handshake. Probes in the netlist show
+the core leaving reset at about 13 ns, while the register port's own
+synchronized reset is not asserted until about 25 ns. Until then
+``apply_request`` still holds its power-up value, the core samples it, and
+``apply_ack``, ``CONFIG_LOST`` and later ``READY`` stay unknown. The
+register port cancels its request at 35 ns, which is too late for the core.
+In two states this means that a power-up value that looks like a pending
+apply can reach the core when both resets have their minimum length, which
+the reset rules of the interface document rule out. The RTL hides it,
+because an ``if`` on an unknown value takes the else branch. Either the
+minimum core reset must cover the register port's synchronizer, or the core
+must ignore the request until it has seen the register port in reset.
+
+Note that the partition reset alone was also removed in a copy, and the
+idle outputs stayed known, because the valid pipeline flushes itself from
+inputs that the top has reset.
+
+Flat timing
+-----------
+
+The top netlist is linked with the partition netlist in all eight copies,
+and each copy gets the partition's extracted SPEF by ``read_spef -path``.
+The top has no extraction yet, so its placement estimate stands in for it.
+Clocks are propagated, because both levels have trees. The top's SDC of
+each mode is read in one session per mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - +25.5
+     - +6.8
+   * - func FF
+     - +238.7
+     - -21.4
+   * - scan_shift SS
+     - +5,309.0
+     - -12.7
+   * - scan_shift FF
+     - +5,600.3
+     - -21.4
+
+The failing hold paths are the top's own input registers, such as
+``scan_in[32]`` into ``u_row_entry.dl_twiddle[796]`` and ``smp_*`` into
+``u_stream_input.s1_*``: the input delay counts from the mean clock
+arrival, about 75 ps before these registers are clocked. The top has had no
+hold repair yet. On the placed databases of both levels with ideal clocks,
+the same script gave -4.9 ps at FF, into the background memory's write data
+(50 ps hold at the macro). The 8,300 drivers left without parasitics are
+tie cells and unloaded outputs.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Limit
+     - Result
+   * - partition starting utilization
+     - 62.0%
+     - 62%, within 3 points
+     - pass
+   * - channels between partitions
+     - 10.01 to 10.07 um
+     - at most 12 um
+     - pass
+   * - SLVT share (partition, top, block)
+     - 19.3%, 0.3%, 17.3%
+     - at most 28%
+     - pass
+   * - ``clk`` insertion and skew
+     - partition 412.1 to 511.7 ps, top 414.8 to 531.0 ps, skew 118.9 ps
+     - 30 ps
+     - FAIL
+   * - ``reg_clk`` insertion and skew
+     - 151.8 to 186.6 ps, skew 34.8 ps
+     - 30 ps
+     - FAIL
+   * - IR drop per rail
+     - partition 1.17% (VDD) and 1.12% (VSS), top not run
+     - 3% for both levels
+     - FAIL
+
+The skew bound is the one that sign-off applies inside a level on ASAP7,
+taken here across the levels. The skew figures include every register and
+macro clock pin of a level, not only those on paths between the levels.
+The IR target reads each level's sign-off report, and the top has none yet.
+
+Not checked
+-----------
+
+The top's parasitics are estimates until it is routed. The scan and reset
+simulations are zero-delay, with cell models written from the kit's Liberty
+by Yosys and a clock gate model of the project's own. The capture cycle of
+scan and test-mode behaviour are not simulated. Equivalence compares the
+functional mode only, and with several clocks the control rule is off, so
+glitches and crossings are not checked there.
