@@ -120,6 +120,13 @@ because an ``if`` on an unknown value takes the else branch. Either the
 minimum core reset must cover the register port's synchronizer, or the core
 must ignore the request until it has seen the register port in reset.
 
+The interface now takes the first way as a power-up rule: both resets are
+asserted at power-up and ``rst_n`` is released no earlier than
+``reg_rst_n``. The check holds the core reset for its 16 cycles and then
+until ``reg_rst_n`` is released (41 ns). With that order the netlist reads
+``STATUS`` as 0x2 at 140, 260 and 380 ns, and 0 of 600 core and 0 of 40
+register cycles fail. A core reset alone keeps its 16-cycle minimum.
+
 Note that the partition reset alone was also removed in a copy, and the
 idle outputs stayed known, because the valid pipeline flushes itself from
 inputs that the top has reset.
