@@ -25,6 +25,46 @@ figure. Each run has a record beside this table.
      - -
      - -
      - 183.8 x 73.7 um, 66% after placement
+   * - depth_partition-02
+     - clock tree, stopped in hold repair
+     - +23.3
+     - 0
+     - -30.7
+     - -
+     - -
+     - 4446 hold buffers at the stop
+   * - depth_partition-03
+     - clock tree
+     - +11.9
+     - 0
+     - +10.0
+     - -
+     - -
+     - 182.6 x 72.6 um core, 67% after the tree
+   * - depth_partition-04
+     - final (timed without wires)
+     - +60.4
+     - 0
+     - -17.8
+     - 0 (959 over the adjusted capacity)
+     - 0
+     - 182.6 x 72.6 um core
+   * - depth_partition-05
+     - final, layout and timing checks
+     - +27.8
+     - 0
+     - +12.9
+     - 0 (920 over the adjusted capacity)
+     - 0
+     - 182.6 x 72.6 um core, 68%
+   * - depth_partition-06
+     - full sign-off (ir and record open)
+     - +29.2
+     - 0
+     - +13.2
+     - 0 (1004 over the adjusted capacity)
+     - 0
+     - 182.6 x 72.6 um core, 67.7%
    * - kilim_dpu-01
      - placement
      - -92.0
@@ -41,3 +81,11 @@ figure. Each run has a record beside this table.
      - -
      - -
      - 530.9 x 331.8 um
+   * - eco-01
+     - revision-2 ECO, full sign-off (ir and record open)
+     - +13.6
+     - 0
+     - +13.2
+     - -
+     - 0
+     - 182.6 x 72.6 um core, 140 cells added

@@ -8,14 +8,14 @@ set corner $::env(VIEW_CORNER)
 foreach file [kit_liberty $corner {L SL} $macros] {
     read_liberty $file
 }
-read_db $build_dir/7_place.odb
+read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 
 # Read the constraints without port drivers
 # write_timing_model would count the clock port's driver into every arc.
 set port_drivers 0
+set clock_tree_built 1
 read_sdc $sdc_file
-kit_wires
-estimate_parasitics -placement
 
 file mkdir $build_dir/views
 set corner_name [string tolower $corner]

@@ -56,3 +56,9 @@ proc kit_dont_use {} {
 proc kit_wires {} {
     source $::kit_dir/setRC.tcl
 }
+
+# Free the delay cells for hold repair
+# The HB cells fall under the *xp* bar, yet one of them stands for several buffers on a hold path. kit_dont_use bars them again.
+proc kit_free_delay_cells {} {
+    unset_dont_use {HB*xp67_ASAP7_75t_L}
+}
