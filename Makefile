@@ -45,7 +45,8 @@ PART_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_2
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_256x32.lef
 
 .PHONY: synth-partition partition-floorplan partition-pdn partition-scan-swap partition-global-place \
-	partition-scan-stitch partition-place partition-views partition-image partition-check partition-early
+	partition-scan-stitch partition-place partition-views partition-image partition-check partition-early \
+	partition-cts partition-route partition-final partition-routed-image partition-signoff
 
 synth-partition: $(PART_DIR)/1_synth.v
 partition-floorplan: $(PART_DIR)/2_floorplan.odb
@@ -54,8 +55,12 @@ partition-scan-swap: $(PART_DIR)/4_scan_swap.odb
 partition-global-place: $(PART_DIR)/5_global_place.odb
 partition-scan-stitch: $(PART_DIR)/6_scan_stitch.odb
 partition-place: $(PART_DIR)/7_place.odb
+partition-cts: $(PART_DIR)/8_cts.odb
+partition-route: $(PART_DIR)/9_route.odb
+partition-final: $(PART_DIR)/final.gds
 partition-views: $(PART_DIR)/views/$(PART).lef
 partition-image: $(PART_DIR)/$(PART).png
+partition-routed-image: $(PART_DIR)/$(PART)_routed.png
 
 $(PART_DIR)/stamps/1_synth.stamp: $(PART_RTL) $(PART_SDC_FILES) $(SYNTH_SCRIPT) FORCE
 	@$(STAMP) $@ $(PART_RTL) $(PART_SDC_FILES) $(SYNTH_SCRIPT) --text '$(SYNTH_COMMAND) $(PART_LIBERTY)'
@@ -71,10 +76,25 @@ $(eval $(call layout_stage,$(PART_DIR),4_scan_swap,$(PART_FLOW)/scan_swap.tcl,$(
 $(eval $(call layout_stage,$(PART_DIR),5_global_place,$(PART_FLOW)/global_place.tcl,$(PART_DIR)/4_scan_swap.odb $(PART_SETUP)))
 $(eval $(call layout_stage,$(PART_DIR),6_scan_stitch,$(PART_FLOW)/scan_stitch.tcl,$(PART_DIR)/5_global_place.odb $(PART_SETUP)))
 $(eval $(call layout_stage,$(PART_DIR),7_place,$(PART_FLOW)/place.tcl,$(PART_DIR)/6_scan_stitch.odb $(PART_SETUP)))
+$(eval $(call layout_stage,$(PART_DIR),8_cts,$(PART_FLOW)/clock.tcl,$(PART_DIR)/7_place.odb $(PART_SETUP) $(PART_SDC_FILES)))
+$(eval $(call layout_stage,$(PART_DIR),9_route,$(PART_FLOW)/route.tcl,$(PART_DIR)/8_cts.odb $(PART_SETUP) $(PART_SDC_FILES)))
+$(eval $(call layout_stage,$(PART_DIR),final,$(PART_FLOW)/final.tcl,$(PART_DIR)/9_route.odb $(PART_SETUP) $(PART_SDC_FILES)))
 
-# Abstract and timing views, one corner a session
-$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/7_place.odb $(PART_FLOW)/views.tcl $(PART_SETUP) $(PART_SDC_FILES) FORCE
-	@$(STAMP) $@ $(PART_DIR)/7_place.odb $(PART_FLOW)/views.tcl $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
+# Stream the final layout with the kit's cell GDS
+# The memories have no GDS and stay empty cells, which sign-off reads as black boxes.
+PART_KIT := $(FLOW_HOME)/platforms/asap7
+PART_GDS := $(PART_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(PART_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/lib/merge_gds.py
+	@echo "gds: $@"
+	@klayout -zz -r flow/lib/merge_gds.py -rd routed_def=$(PART_DIR)/final.def -rd out=$@ \
+		-rd lyt=$(PART_KIT)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
+		-rd lefs="$(abspath $(PART_LEF))" -rd gds="$(PART_GDS)" \
+		> $(PART_DIR)/logs/gds.log 2>&1 || { tail -20 $(PART_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(PART_DIR)/logs/gds.log
+
+# Abstract and timing views of the final layout, one corner a session
+$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(PART_SETUP) $(PART_SDC_FILES) FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 	@mkdir -p $(PART_DIR)/views $(PART_DIR)/logs
@@ -91,6 +111,13 @@ $(PART_DIR)/$(PART).png: $(PART_DIR)/7_place.odb $(PART_FLOW)/image.tcl
 		> $(PART_DIR)/logs/image.log 2>&1 || { tail -20 $(PART_DIR)/logs/image.log; exit 1; }
 	@test -s $@
 
+# Picture of the routed partition
+$(PART_DIR)/$(PART)_routed.png: $(PART_DIR)/final.odb $(PART_FLOW)/routed_image.tcl
+	@echo "image: $@"
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(PART_DIR) openroad -no_splash -exit $(PART_FLOW)/routed_image.tcl \
+		> $(PART_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(PART_DIR)/logs/routed_image.log; exit 1; }
+	@test -s $@
+
 # Floorplan and scan targets of the placed partition
 # The chains are traced through the repair buffers too, which the floorplan check does not follow.
 partition-check: $(PART_DIR)/7_place.odb
@@ -102,6 +129,11 @@ partition-check: $(PART_DIR)/7_place.odb
 partition-early: $(PART_DIR)/7_place.odb
 	@test -f signoff/$(PART).toml || { echo "early: signoff/$(PART).toml does not exist"; exit 1; }
 	signoff run signoff/$(PART).toml --early $(PART_DIR)/7_place.def --out $(PART_DIR)/early
+
+# Full sign-off of the final layout
+# It takes about 8 minutes here and much of the memory, so run nothing heavy beside it.
+partition-signoff: $(PART_DIR)/final.gds
+	signoff run signoff/$(PART).toml -j $(THREADS) --out build/signoff/$(PART)
 
 # ---------------------------------------------------------------------------
 # Top level
@@ -124,9 +156,93 @@ bench:
 	tests/run_bench.sh
 
 # Lock, design and bench checks of the sign-off command at both levels
+# The top's design holds the partition's RTL too, so its mutants and coverage count every module.
 signoff-front:
 	signoff run signoff/depth_partition.toml --only lock,design,bench --out build/signoff/front/depth_partition
-	signoff run signoff/kilim_dpu.toml --only lock,design,bench --out build/signoff/front/kilim_dpu
+	signoff run signoff/kilim_dpu.toml --only lock,design,bench,mutants,coverage --out build/signoff/front/kilim_dpu
 
-ci: model-test signoff-front partition-place partition-check partition-early top-place top-check top-early
+ci: model-test signoff-front partition-final partition-check partition-early top-place top-check top-early own-checks
 	@echo "ci: done"
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECK_DIR := build/checks
+LAYOUT_DIR := $(CHECK_DIR)/layout
+SIGNOFF_OUT := build/signoff
+
+# Name the last layout stage of a level: $(call last_stage,LEVEL), in a recipe
+# The stages are looked up when the recipe runs, because CI builds them in the same make call.
+last_stage = $$(for stage in final 9_route 8_cts 7_place; do \
+	test -f build/$(1)/$$stage.odb && { echo $$stage; break; }; done)
+
+.PHONY: layout-netlists equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets own-checks
+
+# Write each level's netlist and parasitics from its last layout stage
+# The databases are read as they stand, so a check never starts the layout flow.
+# A stage without extracted parasitics gets the placement estimate.
+layout-netlists:
+	@mkdir -p $(LAYOUT_DIR)
+	@for level in $(PART) $(TOP); do \
+		stage=$(call last_stage,$$level); \
+		test -n "$$stage" || { echo "layout: build/$$level holds no placed database"; exit 1; }; \
+		spef=build/$$level/$$stage.spef; test -f $$spef || spef=; \
+		echo "layout: netlist of build/$$level/$$stage.odb, parasitics $${spef:-estimated from placement}"; \
+		echo $$stage > $(LAYOUT_DIR)/$$level.stage; \
+		CHECK_DIR=$(LAYOUT_DIR) CHECK_THREADS=$(CHECK_THREADS) FLAT_STEP=export FLAT_LEVEL=$$level \
+			FLAT_DB=build/$$level/$$stage.odb FLAT_SPEF=$$spef \
+			$(call check_layout,scripts/flat_timing.tcl,$(LAYOUT_DIR)/$$level.log) \
+			|| { tail -20 $(LAYOUT_DIR)/$$level.log; exit 1; }; \
+	done
+
+# Prove each level's layout netlist against the RTL
+equiv-partition: layout-netlists
+	@$(call check_equiv,$(PART),$(LAYOUT_DIR)/$(PART).v,$(CHECK_DIR)/equiv/$(PART),$(PART_RTL),$(PART_LIBERTY),clk) \
+		&& echo "equiv-partition: PASS" || { echo "equiv-partition: FAIL"; exit 1; }
+
+equiv-top: layout-netlists
+	@$(call check_equiv,$(TOP),$(LAYOUT_DIR)/$(TOP).v,$(CHECK_DIR)/equiv/$(TOP),$(TOP_RTL),$(TOP_LIBERTY),clk reg_clk) \
+		&& echo "equiv-top: PASS" || { echo "equiv-top: FAIL"; exit 1; }
+
+# Shift through every chain of both levels
+scan-shift: layout-netlists
+	@CHECK_THREADS=$(CHECK_THREADS) python3 scripts/scan_shift.py --work $(CHECK_DIR)/scan --simulator "$(CHECK_SIM)" \
+		--partition $(LAYOUT_DIR)/$(PART).v --partition-log $(PART_DIR)/logs/6_scan_stitch.log \
+		--top $(LAYOUT_DIR)/$(TOP).v --top-log $(TOP_DIR)/logs/6_scan_stitch.log \
+		&& echo "scan-shift: PASS" || { echo "scan-shift: FAIL"; exit 1; }
+
+# Release both resets from an unknown start on the synthesized netlists
+reset-xcheck:
+	@CHECK_THREADS=$(CHECK_THREADS) python3 scripts/reset_xcheck.py --work $(CHECK_DIR)/reset --simulator "$(CHECK_SIM)" \
+		--top $(TOP_DIR)/1_synth.v --partition $(PART_DIR)/1_synth.v \
+		&& echo "reset-xcheck: PASS" || { echo "reset-xcheck: FAIL"; exit 1; }
+
+# Time the top with all eight partitions flat, in both modes at SS and FF
+flat-timing: layout-netlists
+	@status=0; propagated=1; \
+	grep -qx 7_place $(LAYOUT_DIR)/$(PART).stage $(LAYOUT_DIR)/$(TOP).stage && propagated=0; \
+	for mode in func scan_shift; do \
+		for corner in SS FF; do \
+			log=$(LAYOUT_DIR)/flat.$$mode.$$corner.log; \
+			CHECK_DIR=$(LAYOUT_DIR) CHECK_THREADS=$(CHECK_THREADS) FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+				FLAT_PROPAGATED=$$propagated $(call check_layout,scripts/flat_timing.tcl,$$log) || status=1; \
+			grep -E '^flat:' $$log || { tail -5 $$log; status=1; }; \
+		done; \
+	done; \
+	if [ $$status = 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+
+# Targets that sign-off does not measure
+targets:
+	@python3 scripts/targets.py --partition-floorplan $(PART_DIR)/2_floorplan.def \
+		--partition $(PART_DIR)/$(call last_stage,$(PART)).def --top $(TOP_DIR)/$(call last_stage,$(TOP)).def \
+		$(addprefix --lef ,$(sort $(PART_LEF) $(TOP_LEF))) --clock-report $(LAYOUT_DIR)/clock.func.SS.rpt \
+		--signoff $(PART)=$(SIGNOFF_OUT)/$(PART)/report.json --signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP)/report.json \
+		&& echo "targets: PASS" || { echo "targets: FAIL"; exit 1; }
+
+own-checks: equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
+
+# Revision 2
+include eco/rules.mk

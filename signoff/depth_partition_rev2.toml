@@ -1,0 +1,72 @@
+# Depth partition sign-off, revision 2
+include = "signoff/depth_partition.limits.toml"
+design = "designs/depth_partition_rev2.json"
+patience = 3
+
+[files]
+synth = "build/eco/depth_partition/1_synth.v"
+def = "build/eco/depth_partition/final.def"
+gds = "build/eco/depth_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/depth_partition.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/depth_partition.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# Port budgets: 45% of the period inside the sending partition, 55% inside the receiving one
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3333]
+output_ns = [0.0, 0.4074]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload,rev=2"
+
+# Project's own floorplan check, seen to fail on a pin moved to the wrong edge
+[[fault]]
+name = "pin_on_wrong_side"
+build = "python3 tests/faults/move_pin.py build/eco/depth_partition/final.def fw_valid"
+command = "python3 scripts/check_floorplan.py --level depth_partition --floorplan build/depth_partition/2_floorplan.def --placed build/eco/depth_partition/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+says = "fw_valid not on E"
+
+# Revision 2 is an ECO on the routed revision-1 layout
+[frozen]
+start = "build/depth_partition/final.def"
+keep = ["placement", "clock_tree", "pins", "outline", "ports"]
+except = ["u_entry.burst_sat*"]
+reason = "the saturation flag needs its burst register, which revision-1 synthesis dropped as unread, so one flip-flop joins the burst stage's clock leaf and a scan chain"
+
+# Keep the ECO within 250 added or moved cells
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250

@@ -1,0 +1,65 @@
+# Kilim-DPU top-level sign-off, revision 2
+include = ["signoff/kilim_dpu.limits.toml", "build/kilim_dpu/power_sources.toml"]
+design = "designs/kilim_dpu_rev2.json"
+patience = 4
+
+[files]
+synth = "build/eco/kilim_dpu/1_synth.v"
+def = "build/eco/kilim_dpu/final.def"
+gds = "build/eco/kilim_dpu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kilim_dpu.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/kilim_dpu.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "depth_partition"
+lef = "build/eco/depth_partition/views/depth_partition.lef"
+gds = "build/eco/depth_partition/final.gds"
+lib = { slow = "build/eco/depth_partition/views/depth_partition_ss.lib", typical = "build/eco/depth_partition/views/depth_partition_tt.lib", fast = "build/eco/depth_partition/views/depth_partition_ff.lib" }
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into their own two-flop synchronizers"
+
+[power]
+workload = "test=workload,rev=2"
+
+# Revision 2 changes only the partitions, so the top is frozen whole
+[frozen]
+start = "build/kilim_dpu/final.def"
+keep = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the top's netlist and layout are those of revision 1, and only the partition's GDS and timing views are new"
+
+# Keep the ECO within 250 added or moved cells
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250
