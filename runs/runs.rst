@@ -89,3 +89,11 @@ figure. Each run has a record beside this table.
      - -
      - 0
      - 182.6 x 72.6 um core, 140 cells added
+   * - kilim_dpu-03
+     - clock tree and routing (global route +84.2 ps; detailed route not clean)
+     - +84.2
+     - 0
+     - +10.2
+     - 1
+     - 16916
+     - 530.9 x 331.8 um

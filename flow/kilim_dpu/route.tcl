@@ -1,0 +1,124 @@
+# Top-level routing
+
+source flow/kilim_dpu/setup.tcl
+source flow/kilim_dpu/corners.tcl
+set ::clock_tree_built 1
+open_top_stage 8_cts {SS FF}
+set_wire_rc -clock -layer M5
+
+# Keep signals at or below M7
+# M8 and M9 carry only the supply mesh. Over the partitions M1 to M6 are blocked, so M7 is the only signal layer
+# that crosses them.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Add M6 tracks through the partitions' M6 pins
+# The partition's M6 pins lie on its own M6 grid, and the floorplan aligns the rows to M4 alone. Mirrored rows can never
+# bring M4 and M6 into step at once, and M6 takes wires on tracks only, so each row gets its own M6 pattern. The global
+# router counts every pattern, so M6 is derated to about its real capacity.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set grid [$block findTrackGrid $m6]
+set pitch 64
+set offsets {}
+for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lappend offsets [expr {[lindex [$grid getGridPatternY $index] 0] % $pitch}]
+}
+set die_height [[$block getDieArea] yMax]
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$instance getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach shape [[$pin getMTerm] getMPins] {
+            set box [$pin getBBox]
+            if {[[[lindex [$shape getGeometry] 0] getTechLayer] getName] ne "M6"} {
+                continue
+            }
+            set offset [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
+            if {[lsearch $offsets $offset] < 0} {
+                lappend offsets $offset
+                $grid addGridPatternY $offset [expr {($die_height - $offset) / $pitch + 1}] $pitch
+                puts "flow: M6 track pattern at offset [expr {$offset / 1000.0}] um for [$instance getName]"
+            }
+        }
+    }
+}
+set_global_routing_layer_adjustment M6 [expr {1.0 - 0.75 / [llength $offsets]}]
+
+# Route on the gcell grid
+# The route must end without overflow, so congestion stops the stage here with its report.
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/9_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_flow_constraints
+report_top_stage 9_global_route_initial
+report_hold 9_global_route_initial
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin 5
+read_flow_constraints
+kit_free_delay_cells
+repair_timing -hold -hold_margin 10
+kit_dont_use
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_flow_constraints
+report_top_stage 9_global_route
+report_hold 9_global_route
+report_top_clock 9_global_route [partition_insertion_delay]
+
+# Stop before detailed routing if the global routes miss
+hold_scan_enable
+set setup_slack [worst_slack -max]
+read_flow_constraints
+set hold_slack [worst_slack -min]
+if {$setup_slack < -10.0 || $hold_slack < -5.0} {
+    error "route: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps at global route"
+}
+
+# Check antennas on the global routes
+set antennas [check_antennas -report_file $build_dir/reports/9_antenna_global.rpt]
+puts "flow: $antennas antenna violations on the global routes"
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "flow: $violations router violations after detailed routing"
+
+# Keep a faulty route for diagnosis
+# Extraction refuses a layout with router violations, so the extracted repair only runs on a clean route.
+if {$violations > 0} {
+    save_stage 9_route
+    puts "flow: 9_route saved with $violations router violations, extracted repair skipped"
+    exit
+}
+
+# Repair on the extracted routes
+extract_stage 9_route
+report_top_stage 9_route_extracted
+report_hold 9_route_extracted
+global_route -start_incremental
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin 5
+read_flow_constraints
+kit_free_delay_cells
+repair_timing -hold -hold_margin 10
+kit_dont_use
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "flow: [detailed_route_num_drvs] router violations after the repair"
+
+set antennas [check_antennas -report_file $build_dir/reports/9_antenna.rpt]
+puts "flow: $antennas antenna violations after detailed routing"
+
+save_stage 9_route
