@@ -356,8 +356,10 @@ Revision 2
 
 The saturation flag is the only functional change of revision 2. A flagged
 sample is forced to zero in each lane's sample register, and the background
-update register holds its value over it. The flag is already registered in
-each lane's input stage in revision 1, so no flip-flop is added. Synthesized
-on the trial netlist, each lane grows from 4,978 to 5,009 cells and the
-background unit from 997 to 1,037, which is about 160 cells for the
-partition, within the ECO's limit of 250 added or moved cells.
+update register holds its value over it. The change is made as an ECO on the
+routed partition: an AND gate at each of the 64 sample-register inputs, an
+AO22 gate at each of the 32 update-register inputs, and one flip-flop,
+``u_entry.burst_sat``, which synthesis had removed from revision 1 because
+nothing read it. The flip-flop sits on an existing clock leaf and in scan
+chain 0, so scan patterns of revision 2 must come from its own netlist. With
+buffers the ECO adds 140 cells and moves none, against the limit of 250.
