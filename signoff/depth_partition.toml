@@ -57,3 +57,4 @@ name = "pin_on_wrong_side"
 build = "python3 tests/faults/move_pin.py build/depth_partition/7_place.def fw_valid"
 command = "python3 scripts/check_floorplan.py --level depth_partition --floorplan build/depth_partition/2_floorplan.def --placed build/depth_partition/7_place.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 says = "fw_valid not on E"
+needs = ["build/depth_partition/2_floorplan.def", "build/depth_partition/7_place.def"]

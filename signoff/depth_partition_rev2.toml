@@ -57,6 +57,7 @@ name = "pin_on_wrong_side"
 build = "python3 tests/faults/move_pin.py build/eco/depth_partition/final.def fw_valid"
 command = "python3 scripts/check_floorplan.py --level depth_partition --floorplan build/depth_partition/2_floorplan.def --placed build/eco/depth_partition/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 says = "fw_valid not on E"
+needs = ["build/depth_partition/2_floorplan.def", "build/eco/depth_partition/final.def"]
 
 # Revision 2 is an ECO on the routed revision-1 layout
 [frozen]

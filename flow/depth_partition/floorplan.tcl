@@ -165,7 +165,10 @@ foreach inst [$block getInsts] {
 }
 
 # Collect pin slots on the side edges
-# Each west pin has its east partner at the same height and on the same layer, so the top joins them with straight wires. M4 takes every third track and M6 every second.
+# Each west pin has its east partner at the same height and on the same layer, so the top joins them with straight wires.
+# Every side pin is on M4, on every second track. The top mirrors rows 1 and 3 north to south, and no row position puts
+# both M4 and M6 pins of a mirrored row on the top's tracks at once (the two grids' offsets differ by 8 nm after a flip),
+# so one layer takes them all.
 proc track_slots {layer pitch offset step low high} {
     set slots {}
     set first [expr {int(ceil(($low - $offset) / $pitch))}]
@@ -176,9 +179,7 @@ proc track_slots {layer pitch offset step low high} {
 }
 set edge_low [expr {$core_y + 1.0}]
 set edge_high [expr {$core_y + $core_height - 1.0}]
-set slots [lsort -real -index 0 [concat \
-    [track_slots M4 0.048 0.012 3 $edge_low $edge_high] \
-    [track_slots M6 0.064 0.016 2 $edge_low $edge_high]]]
+set slots [track_slots M4 0.048 0.012 2 $edge_low $edge_high]
 
 # Pair the side pins
 proc port_names {pattern} {

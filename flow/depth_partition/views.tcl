@@ -23,7 +23,9 @@ write_timing_model -library_name ${design}_$corner_name $build_dir/views/${desig
 puts "flow: wrote $build_dir/views/${design}_$corner_name.lib"
 
 # Write the abstract once, from the slow session
+# The obstructions are the partition's own shapes, unmerged, within 2 um of its edges, and solid further in. Merged
+# or layer-wide obstructions buried the M4 side pins, and the top's router then broke spacing at every pin it reached.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $build_dir/views/$design.lef
     puts "flow: wrote $build_dir/views/$design.lef"
 }
