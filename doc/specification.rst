@@ -316,8 +316,11 @@ edges face it: the memories west of the column are mirrored (pins east), and
 those east of it are not (pins west). Each pair of neighbouring lanes shares
 one column of two back-to-back memories. The ``dl_*`` and ``ub_*`` pins are on
 the west edge and their ``fw_*`` and ``bin_*`` partners on the east edge at
-exactly the same heights, on M4 and M6, so a connection between the two
-columns of the top is a straight wire. ``clk``, ``rst``, ``side`` and the scan
+exactly the same heights, all on M4 on every second track, so a connection
+between the two columns of the top is a straight wire. The side pins use
+one layer only because a row mirrored north to south can put the pins of
+only one layer on the top's tracks: after a flip the M4 and M6 track grids
+of ASAP7 are 8 nm out of step, and the router takes M6 on tracks only. ``clk``, ``rst``, ``side`` and the scan
 ports are on the north edge on M5.
 
 The top level has four rows of two partitions with 10 um channels. Rows 1
@@ -344,8 +347,18 @@ delay, which their timing views give.
 Power
 -----
 
-The partition grid has M1 and M2 rails and M5 and M6 straps over the
-memories, with its supply pins on M6. The top adds M7 straps down to those
+The partition grid has M1 and M2 rails, two sets of M5 straps and M6
+straps over the whole partition, with its supply pins on M6. Both M5 sets
+run at a 5.4 um pitch, 2.7 um apart: 0.216 um wide straps carry the
+memories' current from their M4 supply bars, and 0.12 um straps between
+them halve the length of M1 and M2 rail that a logic cell draws through.
+M6 stays at a 5.4 um pitch, because a 2.7 um pitch left about 600 router
+violations over the memories.
+
+The partition's abstract blocks its own shapes on M1 to M6, not whole
+layers, so that the top's router reaches the edge pins between them. The
+top adds its own M1 to M6 obstruction over each partition, inset 1 um from
+its edges, so that no top-level wire runs inside a partition. The top adds M7 straps down to those
 pins and an M8 and M9 mesh. Sign-off feeds the top's grid from a bump array on
 M9 at a 40 um pitch, alternating VDD and VSS, with each bump given as points
 on the M9 straps under its pad (104 bumps, 240 feed points per rail). The 3%

@@ -144,6 +144,35 @@ foreach instance $partitions {
     $instance setPlacementStatus FIRM
 }
 
+# Block M1 to M6 over each partition
+# The abstract holds the partition's own shapes, with gaps between them, and its M4 shapes run up to each side pin.
+# The top's wires reach a side pin only along its M4 track from outside the partition: M4 is open in a 1 um band
+# along the partition's edges, and M1 to M3 are blocked over the whole partition, so that no via lands on a side pin
+# (its pad would come within the spacing of the abstract's shapes beside the pin). M5 and M6 are blocked over the
+# whole partition but for the 1 um band along the edge with its M5 pins: the north edge of an upright partition and
+# the south edge of a mirrored one.
+set band [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach instance $partitions {
+    set box [$instance getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach layer {M1 M2 M3} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] \
+        [expr {$x0 + $band}] [expr {$y0 + $band}] [expr {$x1 - $band}] [expr {$y1 - $band}]
+    if {[$instance getOrient] eq "MX"} {
+        set y0 [expr {$y0 + $band}]
+    } else {
+        set y1 [expr {$y1 - $band}]
+    }
+    foreach layer {M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+}
+
 # Find ports by pattern
 proc ports_matching {pattern} {
     set names {}
@@ -183,6 +212,9 @@ proc partition_source {net depth} {
     return ""
 }
 
+# Pin shapes are 0.3 um deep and placed by their centre, so each centre stands 0.15 um inside the die edge and the
+# whole shape lies in the die; a shape that straddled the edge left the router part of a pin outside the layout.
+
 # Take the free track nearest to a position
 set used {}
 proc free_track {y pitch offset low high used_name} {
@@ -213,13 +245,13 @@ foreach name [ports_matching bin_*] {
     set box [$source getBBox]
     set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
     set y [free_track $y $m4_pitch $m4_offset 1.0 [expr {$die_height - 1.0}] used]
-    place_pin -pin_name [$port getName] -layer M4 -location [list $die_width $y] -pin_size {0.3 0.024}
+    place_pin -pin_name [$port getName] -layer M4 -location [list [expr {$die_width - 0.15}] $y] -pin_size {0.3 0.024}
     incr traced
 }
 set y [expr {$die_height / 2}]
 foreach port $untraced {
     set y [free_track $y $m4_pitch $m4_offset 1.0 [expr {$die_height - 1.0}] used]
-    place_pin -pin_name [$port getName] -layer M4 -location [list $die_width $y] -pin_size {0.3 0.024}
+    place_pin -pin_name [$port getName] -layer M4 -location [list [expr {$die_width - 0.15}] $y] -pin_size {0.3 0.024}
 }
 puts "flow: east pins $traced at their partition pin, [llength $untraced] near the middle"
 
@@ -230,7 +262,7 @@ set y [expr {$die_height / 2 - $pitch * [llength $west_ports] / 2}]
 set used {}
 foreach name $west_ports {
     set y [free_track $y $m4_pitch $m4_offset 1.0 [expr {$die_height - 1.0}] used]
-    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.3 0.024}
+    place_pin -pin_name $name -layer M4 -location [list 0.15 $y] -pin_size {0.3 0.024}
     set y [expr {$y + $pitch}]
 }
 
@@ -246,7 +278,7 @@ proc north_pins {names x spacing used_name} {
     upvar die_width die_width die_height die_height m5_pitch m5_pitch m5_offset m5_offset
     foreach name $names {
         set x [free_track $x $m5_pitch $m5_offset 1.0 [expr {$die_width - 1.0}] used]
-        place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.3}
+        place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.15}]] -pin_size {0.024 0.3}
         set x [expr {$x + $spacing}]
     }
 }

@@ -12,43 +12,6 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Add M6 tracks through the partitions' M6 pins
-# The partition's M6 pins lie on its own M6 grid, and the floorplan aligns the rows to M4 alone. Mirrored rows can never
-# bring M4 and M6 into step at once, and M6 takes wires on tracks only, so each row gets its own M6 pattern. The global
-# router counts every pattern, so M6 is derated to about its real capacity.
-set block [ord::get_db_block]
-set m6 [[ord::get_db_tech] findLayer M6]
-set grid [$block findTrackGrid $m6]
-set pitch 64
-set offsets {}
-for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
-    lappend offsets [expr {[lindex [$grid getGridPatternY $index] 0] % $pitch}]
-}
-set die_height [[$block getDieArea] yMax]
-foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock]} {
-        continue
-    }
-    foreach pin [$instance getITerms] {
-        if {[$pin getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach shape [[$pin getMTerm] getMPins] {
-            set box [$pin getBBox]
-            if {[[[lindex [$shape getGeometry] 0] getTechLayer] getName] ne "M6"} {
-                continue
-            }
-            set offset [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
-            if {[lsearch $offsets $offset] < 0} {
-                lappend offsets $offset
-                $grid addGridPatternY $offset [expr {($die_height - $offset) / $pitch + 1}] $pitch
-                puts "flow: M6 track pattern at offset [expr {$offset / 1000.0}] um for [$instance getName]"
-            }
-        }
-    }
-}
-set_global_routing_layer_adjustment M6 [expr {1.0 - 0.75 / [llength $offsets]}]
-
 # Route on the gcell grid
 # The route must end without overflow, so congestion stops the stage here with its report.
 file mkdir $build_dir/reports
@@ -93,12 +56,13 @@ detailed_route -output_drc $build_dir/reports/9_route_drc.rpt -droute_end_iter 6
 set violations [detailed_route_num_drvs]
 puts "flow: $violations router violations after detailed routing"
 
-# Keep a faulty route for diagnosis
-# Extraction refuses a layout with router violations, so the extracted repair only runs on a clean route.
+# Keep a faulty route for diagnosis, and stop
+# Extraction refuses a layout with router violations, so the stage ends here. The faulty database is saved under its
+# own name, so that no later stage takes it for a finished route.
 if {$violations > 0} {
-    save_stage 9_route
-    puts "flow: 9_route saved with $violations router violations, extracted repair skipped"
-    exit
+    write_db $build_dir/9_route_faulty.odb
+    write_def $build_dir/9_route_faulty.def
+    error "route: $violations router violations, saved as 9_route_faulty"
 }
 
 # Repair on the extracted routes
