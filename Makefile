@@ -18,6 +18,9 @@ SYNTH_LIBERTY := $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
 .PHONY: FORCE
 FORCE:
 
+# A stage that fails leaves no target behind, so that the next make runs it again
+.DELETE_ON_ERROR:
+
 # One layout stage: $(call layout_stage,BUILD_DIR,STAGE,SCRIPT,INPUTS)
 define layout_stage
 $(1)/stamps/$(2).stamp: $(4) $(3) FORCE
@@ -145,23 +148,31 @@ include flow/kilim_dpu/rules.mk
 # Tests and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: model-test bench signoff-front ci
+.PHONY: model-test bench signoff-front signoff-front-partition signoff-front-top ci
 
 # Check the reference model against hand-worked cases
 model-test:
 	python3 tests/test_model.py
+	python3 tests/test_pending.py
 
 # Run every bench run on the RTL
 bench:
 	tests/run_bench.sh
 
 # Lock, design and bench checks of the sign-off command at both levels
-# The top's design holds the partition's RTL too, so its mutants and coverage count every module.
-signoff-front:
-	signoff run signoff/depth_partition.toml --only lock,design,bench --out build/signoff/front/depth_partition
-	signoff run signoff/kilim_dpu.toml --only lock,design,bench,mutants,coverage --out build/signoff/front/kilim_dpu
+# The top's design holds the partition's RTL too, so its mutants and coverage count every module. The top's
+# configuration includes the supply points that its power grid stage writes, so that stage runs first.
+signoff-front: signoff-front-partition signoff-front-top
 
-ci: model-test signoff-front partition-final partition-check partition-early top-place top-check top-early own-checks
+signoff-front-partition:
+	signoff run signoff/$(PART).toml --only lock,design,bench --out build/signoff/front/$(PART)
+
+signoff-front-top: $(TOP_DIR)/3_pdn.odb
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/front/$(TOP)
+
+# The bench comes first, then each level through detailed routing and GDS with its own checks.
+ci: model-test signoff-front-partition partition-final partition-check partition-early \
+	top-place top-check top-early signoff-front-top top-final own-checks
 	@echo "ci: done"
 
 # ---------------------------------------------------------------------------
@@ -179,7 +190,7 @@ SIGNOFF_OUT := build/signoff
 last_stage = $$(for stage in final 9_route 8_cts 7_place; do \
 	test -f build/$(1)/$$stage.odb && { echo $$stage; break; }; done)
 
-.PHONY: layout-netlists equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets own-checks
+.PHONY: layout-netlists equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets targets-ir own-checks
 
 # Write each level's netlist and parasitics from its last layout stage
 # The databases are read as they stand, so a check never starts the layout flow.
@@ -226,23 +237,102 @@ flat-timing: layout-netlists
 	grep -qx 7_place $(LAYOUT_DIR)/$(PART).stage $(LAYOUT_DIR)/$(TOP).stage && propagated=0; \
 	for mode in func scan_shift; do \
 		for corner in SS FF; do \
-			log=$(LAYOUT_DIR)/flat.$$mode.$$corner.log; \
+			log=$(LAYOUT_DIR)/flat.$$mode.$$corner.log; result=pass; \
 			CHECK_DIR=$(LAYOUT_DIR) CHECK_THREADS=$(CHECK_THREADS) FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-				FLAT_PROPAGATED=$$propagated $(call check_layout,scripts/flat_timing.tcl,$$log) || status=1; \
-			grep -E '^flat:' $$log || { tail -5 $$log; status=1; }; \
+				FLAT_PROPAGATED=$$propagated $(call check_layout,scripts/flat_timing.tcl,$$log) || result=fail; \
+			grep -E '^flat:' $$log || { tail -5 $$log; result=fail; }; \
+			python3 scripts/pending.py flat-timing/$$mode/$$corner $$result || status=1; \
 		done; \
 	done; \
-	if [ $$status = 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+	if [ $$status = 0 ]; then echo "flat-timing: PASS (misses only where listed in signoff/pending)"; \
+	else echo "flat-timing: FAIL"; exit 1; fi
 
 # Targets that sign-off does not measure
+# The IR drop of partition plus top needs both full sign-off runs, so targets-ir adds it once they have run.
+TARGETS_COMMAND = python3 scripts/targets.py --partition-floorplan $(PART_DIR)/2_floorplan.def \
+	--partition $(PART_DIR)/$(call last_stage,$(PART)).def --top $(TOP_DIR)/$(call last_stage,$(TOP)).def \
+	$(addprefix --lef ,$(sort $(PART_LEF) $(TOP_LEF))) --clock-report $(LAYOUT_DIR)/clock.func.SS.rpt
+
 targets:
-	@python3 scripts/targets.py --partition-floorplan $(PART_DIR)/2_floorplan.def \
-		--partition $(PART_DIR)/$(call last_stage,$(PART)).def --top $(TOP_DIR)/$(call last_stage,$(TOP)).def \
-		$(addprefix --lef ,$(sort $(PART_LEF) $(TOP_LEF))) --clock-report $(LAYOUT_DIR)/clock.func.SS.rpt \
-		--signoff $(PART)=$(SIGNOFF_OUT)/$(PART)/report.json --signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP)/report.json \
-		&& echo "targets: PASS" || { echo "targets: FAIL"; exit 1; }
+	@$(TARGETS_COMMAND) && echo "targets: PASS (misses only where listed in signoff/pending)" \
+		|| { echo "targets: FAIL"; exit 1; }
+
+targets-ir:
+	@$(TARGETS_COMMAND) --signoff $(PART)=$(SIGNOFF_OUT)/$(PART)/report.json \
+		--signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP)/report.json \
+		&& echo "targets-ir: PASS (misses only where listed in signoff/pending)" || { echo "targets-ir: FAIL"; exit 1; }
 
 own-checks: equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
 
 # Revision 2
 include eco/rules.mk
+
+# ---------------------------------------------------------------------------
+# Hand-off views and the full sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: top-views handoff signoff
+
+# Abstract and timing views of the final top, one corner a session
+$(TOP_DIR)/stamps/views.stamp: $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SETUP) $(TOP_SDC_FILES) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SETUP) $(TOP_SDC_FILES) --text '$(PNR_COMMAND)'
+
+$(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/stamps/views.stamp
+	@mkdir -p $(TOP_DIR)/views $(TOP_DIR)/logs
+	@for corner in SS TT FF; do \
+		echo "layout: top views at $$corner"; \
+		export VIEW_CORNER=$$corner; \
+		$(call layout,$(TOP_FLOW)/views.tcl,$(TOP_DIR),$(TOP_DIR)/logs/views_$$corner.log) || exit 1; \
+	done
+
+top-views: $(TOP_DIR)/views/$(TOP).lef
+
+# Netlist of a final database: $(call handoff_netlist,BUILD_DIR,OUT)
+handoff_netlist = NETLIST_OUT=$(2) $(call layout,flow/handoff/write_netlist.tcl,$(1),$(1)/logs/netlist.log)
+
+# Copy one level's views: $(call handoff_level,BUILD_DIR,VIEWS_DIR,LEVEL,OUT_DIR)
+define handoff_level
+	@mkdir -p $(4)
+	@cp $(1)/final.gds $(4)/$(3).gds
+	@cp $(1)/final.spef $(4)/$(3).spef
+	@cp $(2)/$(3).lef $(2)/$(3)_ss.lib $(2)/$(3)_tt.lib $(2)/$(3)_ff.lib $(4)/
+	@cp constraints/$(3).sdc constraints/$(3).func.sdc constraints/$(3).scan_shift.sdc $(4)/
+	@$(call handoff_netlist,$(1),$(4)/$(3).v)
+	@echo "handoff: $(4)"
+endef
+
+# Both revisions at both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# Revision 2 changes only the partition; its top is the revision-1 top with the new partition GDS and views.
+HANDOFF_DIR := build/handoff
+handoff: partition-views top-views eco-partition eco-top
+	@rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART))
+	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP))
+	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART))
+	@mkdir -p $(HANDOFF_DIR)/rev2/$(TOP)
+	@cp $(ECO_TOP_DIR)/final.gds $(HANDOFF_DIR)/rev2/$(TOP)/$(TOP).gds
+	@cd $(HANDOFF_DIR)/rev1/$(TOP) && cp $(TOP).spef $(TOP).lef $(TOP).v $(TOP)*.sdc ../../rev2/$(TOP)/
+	@echo "handoff: $(HANDOFF_DIR)/rev2/$(TOP) (the top's own views are those of revision 1)"
+	@find $(HANDOFF_DIR) -type f | sort
+
+# Rebuild every level to GDS, the ECO included, and run the sign-off command and the own checks
+# The command runs once a level, one at a time, the partition before the top. Every run goes on past a failure, and
+# the target fails at the end if any did.
+signoff: partition-final partition-views top-final eco-partition eco-top
+	@status=0; \
+	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
+		signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-equiv own-checks targets-ir || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
+
+# Small copies of the layout pictures for the documents
+# Each copy carries a comment that names this target as its generator.
+.PHONY: doc-images
+doc-images: $(PART_DIR)/$(PART).png $(PART_DIR)/$(PART)_routed.png $(TOP_DIR)/$(TOP).png $(TOP_DIR)/$(TOP)_routed.png
+	@for picture in $(PART_DIR)/$(PART).png:$(PART)_placed $(PART_DIR)/$(PART)_routed.png:$(PART)_routed \
+		$(TOP_DIR)/$(TOP).png:$(TOP)_placed $(TOP_DIR)/$(TOP)_routed.png:$(TOP)_routed; do \
+		convert $${picture%%:*} -resize '1200x1200>' -colors 128 \
+			-set comment "Generated by make doc-images from $${picture%%:*}" doc/images/$${picture##*:}.png || exit 1; \
+		echo "image: doc/images/$${picture##*:}.png"; \
+	done

@@ -9,6 +9,7 @@ import re
 import sys
 
 from check_floorplan import Design, Library, footprint
+import pending
 
 STARTING_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.03
@@ -25,12 +26,19 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
 
 
 class Results:
-    def __init__(self):
+    """Each target's result, held against its row in signoff/pending (key targets/ITEM, spaces as dashes)"""
+
+    def __init__(self, rows):
         self.failures = 0
+        self.rows = rows
 
     def report(self, ok, item, detail):
         print("targets: %s %-28s %s" % ("pass" if ok else "FAIL", item, detail), flush=True)
-        if not ok:
+        key = "targets/" + re.sub(r"[^a-z0-9]+", "-", item.lower()).strip("-")
+        status, message = pending.judge(key, "pass" if ok else "fail", self.rows)
+        if not ok or status:
+            print("targets:      " + message, flush=True)
+        if status:
             self.failures += 1
 
 
@@ -167,10 +175,18 @@ def main():
     parser.add_argument("--top", required=True, help="last DEF of the top")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--clock-report", required=True, help="flat clock arrivals")
-    parser.add_argument("--signoff", action="append", required=True, help="LEVEL=report.json of a sign-off run")
+    parser.add_argument("--signoff", action="append", default=[],
+                        help="LEVEL=report.json of a full sign-off run; the IR drop is judged only with these")
+    parser.add_argument("--pending", default=pending.PENDING, help="rows of listed misses")
     args = parser.parse_args()
 
-    results = Results()
+    try:
+        rows = pending.read_rows(args.pending)
+    except (OSError, ValueError) as error:
+        print("targets: %s" % error)
+        print("TARGETS FAIL")
+        return 1
+    results = Results(rows)
     for path in [args.partition_floorplan, args.partition, args.top] + args.lef:
         if not os.path.exists(path):
             print("targets: %s does not exist" % path)
@@ -186,9 +202,13 @@ def main():
     check_channels(results, library, top)
     check_slvt(results, partition, top)
     check_clock_trees(results, ["depth_partition", "kilim_dpu"], args.clock_report)
-    check_ir_drop(results, dict(entry.split("=", 1) for entry in args.signoff))
+    if args.signoff:
+        check_ir_drop(results, dict(entry.split("=", 1) for entry in args.signoff))
+    else:
+        print("targets: skip IR drop: no sign-off reports given; make targets-ir judges it after both full "
+              "sign-off runs", flush=True)
 
-    print("TARGETS %s" % ("PASS" if not results.failures else "FAIL: %d targets" % results.failures))
+    print("TARGETS %s" % ("PASS" if not results.failures else "FAIL: %d targets unmet or stale in pending" % results.failures))
     return 1 if results.failures else 0
 
 

@@ -17,3 +17,4 @@ save_stage final
 extract_stage final
 report_stage final
 report_hold final
+final_gate final

@@ -29,10 +29,10 @@ save_stage final
 
 # Time the extracted layout, which needs a clean route
 if {$violations > 0} {
-    puts "flow: final not extracted, the route has $violations violations"
-    exit
+    error "final: the route has $violations violations, see $build_dir/reports/final_drc.rpt"
 }
 extract_stage final
 report_top_stage final
 report_hold final
 report_top_clock final [partition_insertion_delay]
+final_gate final

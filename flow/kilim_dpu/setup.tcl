@@ -7,6 +7,10 @@ set macros {}
 set sdc_file constraints/kilim_dpu.func.sdc
 set scan_enable scan_en
 
+# Reset inputs
+# Both resets are asserted asynchronously and released through their own synchronizers, so they carry no input delay.
+set async_inputs {rst_n reg_rst_n}
+
 set_thread_count 6
 
 source flow/lib/kit.tcl

@@ -81,3 +81,111 @@ proc extract_stage {name} {
     }
     read_flow_constraints
 }
+
+# Stop the flow on faults that a finished layout must not have
+# Counts unrouted signal nets, cells with an unconnected supply pin, constraint gaps (unconstrained endpoints,
+# unclocked registers, loops, unmatched generated clocks, ports without delays) and negative setup or hold slack at
+# each loaded corner. Any count above zero ends the stage with an error, after the report is written. The level's
+# setup names its asynchronous inputs in async_inputs.
+proc final_gate {name} {
+    set block [ord::get_db_block]
+    set report $::build_dir/reports/${name}_gate.rpt
+    set faults {}
+
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        lappend faults "[llength $unrouted] unrouted nets, such as [lrange $unrouted 0 4]"
+    }
+
+    set unsupplied {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend unsupplied [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $unsupplied]} {
+        lappend faults "[llength $unsupplied] unconnected supply pins, such as [lrange $unsupplied 0 4]"
+    }
+
+    # Allow the asynchronous inputs, and the cell inputs within four cells of them, to go without a delay
+    set allowed {}
+    foreach port $::async_inputs {
+        lappend allowed $port
+        set nets [list [[$block findBTerm $port] getNet]]
+        for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    lappend allowed [$inst getName]/[[$iterm getMTerm] getName]
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    set gaps_file $::build_dir/reports/${name}_constraint_gaps.rpt
+    check_setup -verbose > $gaps_file
+    set gaps {}
+    set channel [open $gaps_file]
+    while {[gets $channel line] >= 0} {
+        set item [string trim $line]
+        if {$item eq "" || [string match "Warning:*" $item]} {
+            continue
+        }
+        if {[lsearch -exact $allowed $item] < 0} {
+            lappend gaps $item
+        }
+    }
+    close $channel
+    if {[llength $gaps]} {
+        lappend faults "[llength $gaps] constraint gaps in $gaps_file, such as [lrange $gaps 0 4]"
+    }
+
+    # Take setup with the scan enable held low, as in the func mode, and hold with it free
+    set_case_analysis 0 [get_ports $::scan_enable]
+    foreach corner_name $::corners {
+        set setup [worst_slack -max -scene $corner_name]
+        if {$setup < 0.0} {
+            lappend faults "setup slack [format %.1f $setup] ps at $corner_name"
+        }
+    }
+    read_flow_constraints
+    foreach corner_name $::corners {
+        set hold [worst_slack -min -scene $corner_name]
+        if {$hold < 0.0} {
+            lappend faults "hold slack [format %.1f $hold] ps at $corner_name"
+        }
+    }
+
+    set channel [open $report w]
+    puts $channel "gate $name: [llength $faults] faults"
+    foreach fault $faults {
+        puts $channel $fault
+    }
+    close $channel
+    if {[llength $faults]} {
+        error "gate: $name has [join $faults {; }]"
+    }
+    puts "flow: $name gate passed (routes, supplies, constraints, slack)"
+}
