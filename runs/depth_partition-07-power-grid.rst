@@ -69,4 +69,19 @@ sign-off run (``signoff run signoff/depth_partition.toml -j 6``):
 The ``faults`` check failed because the project copy that it works in left
 out the placed DEFs (the project has grown past 3 GB, and larger built files
 are then copied only on demand). The fault now names the files that it
-needs. The record row is written by the next full run with ``--record``.
+needs. The partition was then built again from its floorplan (the layout
+came out the same: setup +15.7 ps and hold +13.0 ps in the flow) and the
+full run repeated with ``--record``, which wrote the partition's rows in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 521 s
+   PASS  faults       1 of 1 items passed, 4 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=179.8 period_ns=0.7407 setup_slack_ns=0.02685 hold_slack_ns=0.012528 ...
+   SIGNOFF PASS depth_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+The mutants check passed with six survivors noted (reset values of two
+valid flags, a drop flag in the forwarding match, a clock-gate enable and a
+memory read enable), which the bench does not yet kill.

@@ -1,0 +1,15 @@
+name,figure,value
+depth_partition,bench_latency_cycles,11
+depth_partition,bench_samples_per_cycle,4
+depth_partition,cell_area_um2,4066.81
+depth_partition,core_area_um2,13260.3
+depth_partition,die_area_um2,13537.1
+depth_partition,excepted_endpoints,0
+depth_partition,exceptions,1
+depth_partition,hold_slack_ns,0.012528
+depth_partition,period_ns,0.7407
+depth_partition,power_mw,179.802
+depth_partition,setup_slack_ns,0.02685
+depth_partition,synth_cells,23303
+depth_partition,timed_endpoints,18032
+depth_partition,wire_length_um,279712
