@@ -59,19 +59,17 @@ report_checks -path_delay min -fields {slew cap fanout} >> $report
 if {$clock_tree_built} {
     set channel [open $check_dir/clock.$mode.$corner.rpt w]
     foreach clock {clk reg_clk} {
-        set spans {}
+        # Collect the late arrival of every register, so that no OCV derate separates two of them
+        set arrivals {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set level [expr {[string match u_partition?/* [get_full_name $pin]] ? "depth_partition" : "kilim_dpu"}]
-            set early [get_property $pin arrival_min_rise]
-            set late [get_property $pin arrival_max_rise]
-            if {![dict exists $spans $level]} {
-                dict set spans $level [list $early $late]
-            }
-            lassign [dict get $spans $level] least most
-            dict set spans $level [list [expr {min($least, $early)}] [expr {max($most, $late)}]]
+            dict lappend arrivals $level [get_property $pin arrival_max_rise]
         }
-        dict for {level span} $spans {
-            puts $channel [format "clock: %s %s min %.1f max %.1f" $level $clock {*}$span]
+        dict for {level values} $arrivals {
+            set values [lsort -real $values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            puts $channel [format "clock: %s %s min %.1f max %.1f mean %.1f count %d" $level $clock \
+                [lindex $values 0] [lindex $values end] $mean [llength $values]]
         }
     }
     close $channel

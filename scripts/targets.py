@@ -19,7 +19,8 @@ MAX_IR_DROP_PCT = 3.0
 PARTITION_COPIES = 8
 
 # Sign-off holds the registers of one level within 30 ps of each other on
-# ASAP7, and the same bound is applied here across the levels.
+# ASAP7, and the same bound is applied here to the late arrivals of every
+# register of both levels.
 MAX_CROSS_LEVEL_SKEW_PS = 30.0
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
@@ -117,9 +118,12 @@ def check_clock_trees(results, levels, clock_report):
     # Read the flat arrivals of each level's registers
     arrivals = {}
     for line in open(clock_report):
-        match = re.match(r"^clock: (\S+) (\S+) min ([-\d.]+) max ([-\d.]+)", line)
+        match = re.match(r"^clock: (\S+) (\S+) min ([-\d.]+) max ([-\d.]+) mean ([-\d.]+) count \d+$", line)
         if match:
-            arrivals[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
+            arrivals[(match.group(1), match.group(2))] = tuple(float(match.group(index)) for index in (3, 4, 5))
+        elif line.startswith("clock:"):
+            results.report(False, "clock skew and insertion", "unparsed line in %s: %s" % (clock_report, line.strip()))
+            return
     if not arrivals:
         results.report(False, "clock skew and insertion", "no arrivals in %s" % clock_report)
         return
@@ -127,7 +131,8 @@ def check_clock_trees(results, levels, clock_report):
         spans = {level: value for (level, name), value in arrivals.items() if name == clock}
         earliest = min(span[0] for span in spans.values())
         latest = max(span[1] for span in spans.values())
-        levels = ", ".join("%s %.1f to %.1f" % (level, span[0], span[1]) for level, span in sorted(spans.items()))
+        levels = ", ".join("%s %.1f to %.1f (mean %.1f)" % (level, span[0], span[1], span[2])
+                           for level, span in sorted(spans.items()))
         results.report(latest - earliest <= MAX_CROSS_LEVEL_SKEW_PS, "clock skew, " + clock,
                        "insertion %s ps, skew %.1f ps across the levels, at most %.0f"
                        % (levels, latest - earliest, MAX_CROSS_LEVEL_SKEW_PS))
