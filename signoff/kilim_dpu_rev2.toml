@@ -48,6 +48,24 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins into their own two-flop synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control.apply_ack", "u_core_control.burst_error", "u_core_control.config_lost", "u_core_control.ready", "u_core_control.sweep_order", "u_core_control.table_miss", "u_stream_input.armed", "u_core_control.core_in_reset"]
+modes = ["func"]
+reason = "status flags, the apply acknowledge and the core's reset state are levels that enter two-flop synchronizers in the register domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_block.apply_request"]
+modes = ["func"]
+reason = "the apply request is a level that enters a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.phase_c0", "u_register_block.phase_c1", "u_register_block.phase_c2", "u_register_block.phase_c3", "u_register_block.out_shift", "u_register_block.sweep_frames", "u_register_block.bin_first", "u_register_block.bg_shift"]
+modes = ["func"]
+reason = "staging registers, frozen from the apply request to the end of the handshake; the core loads them only on its synchronized copy of the request"
+
 [power]
 workload = "test=workload,rev=2"
 
