@@ -95,7 +95,8 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - note
      - Bumps on M9 at a 40 um pitch, each given to sign-off as points on the
        M9 straps under its pad.
-     - ``order``0
+     - the top's full sign-off run (``ir``), with the partition's own drop
+       added by ``make targets-ir``
    * - R11
      - With 12 frames a sweep and a serpentine readout, every second sweep
        starts at pixel group 511, so a core that waits only for a burst of
@@ -104,7 +105,7 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - serious
      - Every sweep must open with pixel group 0. A sweep that opens with
        another pixel group is dropped whole and sets ``SWEEP_ORDER``.
-     - ``order``1
+     - bench run ``order``
    * - R12
      - An apply stays pending while the core is in reset. A staging write or
        a register-port reset in that time can change the staging bus while
@@ -114,4 +115,4 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - The staging registers are frozen from the request until the handshake
        ends, against writes and ``reg_rst_n`` alike; such writes are
        acknowledged and ignored.
-     - ``order``2
+     - bench runs ``apply`` and ``handshake``

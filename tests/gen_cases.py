@@ -391,6 +391,17 @@ def padded_group(segment, group, pixels, gaps=None, sat=None):
         segment.idle(1024 - (len(segment) - begin))
 
 
+def serpentine_group(segment, group, pixels, gap=0):
+    """Bursts of one frame group, padded to the table bound ahead of the last one."""
+    begin = len(segment)
+    for pixel in pixels[:-1]:
+        segment.burst(pixel, group)
+        segment.idle(1)
+    segment.idle(max(0, 1020 - (len(segment) - begin)))
+    segment.burst(pixels[-1], group)
+    segment.idle(gap)
+
+
 # runs
 
 def workload(run):
@@ -466,15 +477,32 @@ def order(run):
     run.apply_and_wait()
     segment = run.segment()
     low = list(range(1, 40))
-    groups = [[0] + low + [300, 511], [511] + low[::-1] + [300], [300] + low + [0]]
+
+    # Send 511 in the last group too, because its second burst takes the first one's sums in flight.
+    groups = [[0] + low + [300, 511], [511] + low[::-1] + [300], [300] + low + [511, 0]]
     for group, pixels in enumerate(groups):
-        begin = len(segment)
-        for pixel in pixels[:-1]:
-            segment.burst(pixel, group)
-            segment.idle(1)
-        segment.idle(max(0, 1020 - (len(segment) - begin)))
-        segment.burst(pixels[-1], group)
-        segment.idle(2 * group)
+        serpentine_group(segment, group, pixels, gap=2 * group)
+    run.play(segment)
+    run.status()
+
+    run.say("bursts dropped between serpentine neighbours")
+    segment = run.segment()
+    groups = [[0] + low + [511], [511] + low[::-1] + [300], [300] + low + [511, 0]]
+    for group, pixels in enumerate(groups):
+        # Break the group's first burst in its fourth cycle and resend it after 0 or 1 idle cycles.
+        # The resent burst must take the stored sums and not the dropped burst's sums in flight.
+        if group:
+            segment.burst(pixels[0], group)
+            if group == 1:
+                segment.lines[-1]["valid"] = 0
+            else:
+                segment.lines[-1]["pixel"] ^= 1
+            segment.idle(group - 1)
+        serpentine_group(segment, group, pixels)
+
+    # Open the next sweep at once with the pixel group just emitted
+    for group, pixels in enumerate([[0] + low[:8], low[:8] + [0], [0] + low[:8]]):
+        serpentine_group(segment, group, pixels)
     run.play(segment)
     run.status()
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 usage() {
   echo "usage: tests/run_bench.sh [--four-state] [--rev N] [RUN ...]" >&2
   echo "  RUN is a plusargs string such as '+test=random +seed=3'" >&2
-  echo "  with no RUN, the bench plusargs of designs/kilim_dpu.json are run" >&2
+  echo "  with no RUN, the bench plusargs of designs/kilim_dpu.json (or kilim_dpu_revN.json) are run" >&2
   exit 2
 }
 
@@ -25,6 +25,15 @@ done
 # Take the file list and the runs from the design description
 design=designs/kilim_dpu.json
 build=build/bench
+if [[ $revision != 1 ]]; then
+  design=designs/kilim_dpu_rev$revision.json
+  build=build/bench/rev$revision
+  [[ -f $design ]] || { echo "no design description $design for revision $revision"; exit 1; }
+
+  # Patch the copy of the RTL that the later revision names
+  echo "patching the revision-$revision RTL"
+  make --no-print-directory eco-rtl > /dev/null || { echo "patching the RTL failed"; exit 1; }
+fi
 mkdir -p "$build"
 files="$build/files.f"
 python3 - "$design" > "$files" <<'PY'
@@ -36,8 +45,7 @@ PY
 runs=("$@")
 if [[ ${#runs[@]} -eq 0 ]]; then
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-fi
-if [[ $revision != 1 ]]; then
+elif [[ $revision != 1 ]]; then
   runs=("${runs[@]/%/ +rev=$revision}")
 fi
 
