@@ -107,6 +107,10 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 		$(call layout,$(PART_FLOW)/views.tcl,$(PART_DIR),$(PART_DIR)/logs/views_$$corner.log) || exit 1; \
 	done
 
+# The timing views and the register latency come with the abstract
+$(addprefix $(PART_DIR)/views/$(PART),_ss.lib _tt.lib _ff.lib _latency.txt): $(PART_DIR)/views/$(PART).lef
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
 # Picture of the placed partition, drawn from the DEF by OpenROAD
 $(PART_DIR)/$(PART).png: $(PART_DIR)/7_place.odb $(PART_FLOW)/image.tcl
 	@echo "image: $@"

@@ -22,6 +22,23 @@ set corner_name [string tolower $corner]
 write_timing_model -library_name ${design}_$corner_name $build_dir/views/${design}_$corner_name.lib
 puts "flow: wrote $build_dir/views/${design}_$corner_name.lib"
 
+# Write the mean clock latency of the registers, from the slow session
+# The top balances its own registers against it. The view's clock-tree paths give only the earliest and latest
+# register, and their midrange lay 18 ps short of the mean. The top's trunk drives the pin with about 25 ps of slew,
+# which the latency is measured with, after the views are written.
+if {$corner eq "SS"} {
+    set_input_transition 25 [get_ports clk]
+    set latencies {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        lappend latencies [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set channel [open $build_dir/views/${design}_latency.txt w]
+    puts $channel [format "%.1f" $mean]
+    close $channel
+    puts [format "flow: mean register clock latency %.1f ps over %d registers" $mean [llength $latencies]]
+}
+
 # Write the abstract once, from the slow session
 # The obstructions are the partition's own shapes, unmerged, within 2 um of its edges, and solid further in. Merged
 # or layer-wide obstructions buried the M4 side pins, and the top's router then broke spacing at every pin it reached.

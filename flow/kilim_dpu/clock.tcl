@@ -51,7 +51,7 @@ foreach name $trunk_buffers {
 
 # Build the register trees
 # The trunk buffers are sinks of the clk tree, and the tree counts the trunk and the partitions' insertion delay behind
-# them, so the top's registers are balanced against the partitions' own. reg_clk gets a small tree of its own.
+# them as their view gives it. reg_clk gets a small tree of its own.
 clock_tree_synthesis -clk_nets {clk reg_clk} -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
 detailed_placement
@@ -65,6 +65,7 @@ set internal_latency [partition_insertion_delay]
 report_clock_tree 8_cts_tree
 report_top_clock 8_cts_tree $internal_latency
 
+
 # Repair setup at the slow corner
 hold_scan_enable
 repair_timing -setup -setup_margin 10
@@ -77,6 +78,7 @@ estimate_parasitics -placement
 read_flow_constraints
 kit_free_delay_cells
 repair_timing -hold -hold_margin 15
+repair_reset_hold 15
 kit_dont_use
 detailed_placement
 check_placement -verbose

@@ -26,8 +26,8 @@ proc report_top_stage {name} {
 }
 
 # Report clock arrival at the top's registers and at the partitions' clock pins
-# A partition's own registers take its pin arrival plus the insertion delay of its view, which is
-# given here at the slow corner as the mean of its min_clock_tree_path and max_clock_tree_path.
+# A partition's own registers take its pin arrival plus the mean latency of its registers, which the partition's
+# slow view session writes.
 proc report_top_clock {name {internal_latency 0.0}} {
     set report $::build_dir/reports/$name.rpt
     set channel [open $report a]
@@ -65,17 +65,25 @@ proc report_top_clock {name {internal_latency 0.0}} {
     close $channel
 }
 
-# Mean insertion delay of the partition's slow view at a clean edge
+# Mean clock latency of the partition's registers at SS, written with its views
 proc partition_insertion_delay {} {
-    set view [open $::views_dir/depth_partition_ss.lib]
-    set text [read $view]
-    close $view
-    set delays {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;.*?values\\(\"(\[0-9.\]+)," $text -> first]} {
-            error "flow: no $kind in the partition's slow view"
-        }
-        lappend delays $first
+    set channel [open $::views_dir/depth_partition_latency.txt]
+    set latency [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $latency]} {
+        error "flow: no latency in $::views_dir/depth_partition_latency.txt"
     }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    return $latency
+}
+
+# Repair hold from the reset pins as scan_shift times them
+# In scan_shift, test_mode passes the pins straight to the reset logic, and they are timed as data with their
+# hold checked, while func takes them as asynchronous and leaves their hold out. The hold side of those exceptions
+# is taken back for this repair, and the func constraints are read again after it.
+proc repair_reset_hold {margin} {
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports reg_rst_n]
+    unset_path_exceptions -hold -from [get_ports $::async_inputs]
+    repair_timing -hold -hold_margin $margin
+    read_flow_constraints
 }

@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
 }
 set density 0.60
 hold_scan_enable
+
+# Buffer the ports
+# Every port gets its own buffer, so that the logic behind it sees a known driver and load. Repair had left five
+# register-port inputs without one.
+buffer_ports -inputs -outputs
 puts "flow: cells fill [format %.1f [expr {100 * $cell_area / $row_area}]]% of the rows, target density $density"
 global_placement -timing_driven -density $density -random_seed 1
 

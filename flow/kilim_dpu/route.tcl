@@ -29,6 +29,7 @@ repair_timing -setup -setup_margin 5
 read_flow_constraints
 kit_free_delay_cells
 repair_timing -hold -hold_margin 10
+repair_reset_hold 10
 kit_dont_use
 detailed_placement
 global_route -end_incremental
@@ -76,6 +77,7 @@ repair_timing -setup -setup_margin 5
 read_flow_constraints
 kit_free_delay_cells
 repair_timing -hold -hold_margin 10
+repair_reset_hold 10
 kit_dont_use
 detailed_placement
 global_route -end_incremental

@@ -7,7 +7,7 @@ TOP_SDC := constraints/$(TOP).func.sdc
 TOP_SDC_FILES := $(wildcard constraints/$(TOP)*.sdc)
 TOP_FLOW := flow/$(TOP)
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(FLOW_LIB)
-TOP_CORNERS := $(TOP_FLOW)/corners.tcl $(PART_DIR)/views/$(PART)_ff.lib
+TOP_CORNERS := $(TOP_FLOW)/corners.tcl $(PART_DIR)/views/$(PART)_ff.lib $(PART_DIR)/views/$(PART)_latency.txt
 
 # The partition enters as its abstract and slow-corner view
 TOP_VIEW_LEF := $(PART_DIR)/views/$(PART).lef

@@ -120,12 +120,13 @@ proc final_gate {name} {
         lappend faults "[llength $unsupplied] unconnected supply pins, such as [lrange $unsupplied 0 4]"
     }
 
-    # Allow the asynchronous inputs, and the cell inputs within four cells of them, to go without a delay
+    # Allow the asynchronous inputs, and the cell inputs up to the first flip-flops, to go without a delay
+    # Hold repair may put a chain of delay cells between a reset pin and its synchronizer.
     set allowed {}
     foreach port $::async_inputs {
         lappend allowed $port
         set nets [list [[$block findBTerm $port] getNet]]
-        for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+        for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
             set next {}
             foreach net $nets {
                 foreach iterm [$net getITerms] {
@@ -134,6 +135,9 @@ proc final_gate {name} {
                     }
                     set inst [$iterm getInst]
                     lappend allowed [$inst getName]/[[$iterm getMTerm] getName]
+                    if {[[$inst getMaster] isSequential]} {
+                        continue
+                    }
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
