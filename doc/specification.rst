@@ -248,7 +248,10 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` each pass a two-flop synchronizer in their own
-domain (bypassed by ``test_mode``). The top pipelines the core reset to the
+domain (bypassed by ``test_mode``). The bypass is built as two gated arms,
+``test_mode`` with the pin and its inverse with the synchronizer's output, so
+that with ``test_mode`` low the pin reaches nothing but the first stage. The
+top pipelines the core reset to the
 partitions' ``rst`` by two registers. All other flip-flops reset synchronously,
 and only where the function needs it: data registers that a valid bit
 qualifies have no reset.
@@ -341,8 +344,13 @@ Clock structure
 Each partition builds its own tree from its north-edge clock pin, with the
 clock gates of the lanes as branch points, and with the memories' clock pins
 on the register tree. The top feeds the eight partition clock pins from the
-north edge and balances its own registers against the partitions' insertion
-delay, which their timing views give.
+north edge by one trunk a column on M7: a buffer in the middle channel
+drives a buffer in each of the two channels that hold the pins, and each of
+these drives the two partitions facing it. The top's register tree hangs the
+trunks from its root and is balanced against the partitions' insertion
+delay as their timing views give it. The partition's slow view session also
+writes the mean clock latency of its registers (185.6 ps with 25 ps of slew
+at the pin), which the top's clock reports use.
 
 Power
 -----
@@ -355,14 +363,20 @@ them halve the length of M1 and M2 rail that a logic cell draws through.
 M6 stays at a 5.4 um pitch, because a 2.7 um pitch left about 600 router
 violations over the memories.
 
-The partition's abstract blocks its own shapes on M1 to M6, not whole
-layers, so that the top's router reaches the edge pins between them. The
-top adds its own M1 to M6 obstruction over each partition, inset 1 um from
-its edges, so that no top-level wire runs inside a partition. The top adds M7 straps down to those
-pins and an M8 and M9 mesh. Sign-off feeds the top's grid from a bump array on
-M9 at a 40 um pitch, alternating VDD and VSS, with each bump given as points
-on the M9 straps under its pad (104 bumps, 240 feed points per rail). The 3%
-limit is shared as 0.8% for the partition and 2.2% for the top.
+The top adds M7 straps down to the partitions' M6 pins and an M8 and M9
+mesh. Sign-off feeds the top's grid from a bump array on M9 at a 40 um
+pitch, alternating VDD and VSS, with each bump given as points on the M9
+straps under its pad (104 bumps, 240 feed points per rail). The 3% limit is
+shared as 0.8% for the partition and 2.2% for the top.
+
+Abstract and routing at the partition edges
+-------------------------------------------
+
+The partition's abstract holds its own shapes, unmerged, within 2 um of its
+edges, and is solid further in. The top blocks M1 to M3 over each
+partition, M4 inside a 1 um band along its edges, and M5 and M6 but for the
+band along the edge with the M5 pins, so that every side pin is reached
+along its own M4 track from outside the partition.
 
 Revision 2
 ----------

@@ -9,12 +9,58 @@ of each level as it stands (``final``, ``9_route``, ``8_cts`` or
 command lines are in ``tools/checks.mk``, ``tools/equiv.sh`` and
 ``tools/check_sim.sh``, and everything is written under ``build/checks/``.
 
-This record is of the run on the partition's ``final`` database (routed,
-with its extracted SPEF) and the top's ``8_cts`` database (clock tree built,
-not routed), with at most four threads.
+A failing check passes CI only where signoff/pending lists its key (a key
+without a colon, such as ``flat-timing/func/FF`` or
+``targets/clock-skew-clk``), and a listed key whose check passes fails as a
+stale row (``scripts/pending.py``, with its unit tests in
+``tests/test_pending.py``).
 
-Results
--------
+Latest run
+----------
+
+The latest run is the one that CI made from a clean clone of commit
+``48747b3``, on the routed ``final`` databases of both levels with their
+extracted SPEF, with at most four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Figures
+   * - ``equiv-partition``, ``equiv-top``
+     - PASS
+     - both layout netlists equivalent to the RTL
+   * - ``scan-shift``
+     - PASS
+     - partition 4 chains (889 to 890 flops), top 36 chains
+   * - ``reset-xcheck``
+     - PASS
+     - 600 core and 40 register cycles, ``STATUS`` reads 0x2
+   * - ``flat-timing``
+     - PASS
+     - func: setup +15.7 ps at SS, hold +13.0 ps at FF; scan_shift: hold
+       +35.9 ps at SS and +13.0 ps at FF
+   * - ``targets``
+     - PASS with one listed miss
+     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 14.2% / 2.0% /
+       12.7%; clock skew across the levels 45.3 ps against the own bound of
+       30 ps (listed); the IR drop of both levels is judged by
+       ``make targets-ir`` after the full sign-off runs
+
+The cross-level skew first read 81.3 ps, because the clock report mixed
+early and late derated arrivals; it now takes the late arrival of every
+register. The partition's registers lie 361.9 ps from the clock port on
+average and the top's 337.1 ps.
+
+Earlier run
+-----------
+
+The record below is of the first run, on the partition's ``final``
+database and the top's ``8_cts`` database (clock tree built, not routed).
+
+Results of the first run
+------------------------
 
 .. list-table::
    :header-rows: 1

@@ -97,3 +97,35 @@ figure. Each run has a record beside this table.
      - 1
      - 16916
      - 530.9 x 331.8 um
+   * - depth_partition-07
+     - full sign-off, passed
+     - +26.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 182.6 x 72.6 um core
+   * - kilim_dpu-04
+     - final, routed clean
+     - +73.8
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 530.9 x 331.8 um
+   * - kilim_dpu-05
+     - full sign-off of kilim_dpu-04, eight checks failed
+     - +77.0
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 530.9 x 331.8 um
+   * - eco-02
+     - revision-2 ECO on depth_partition-07
+     - +9.3
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 182.6 x 72.6 um core, 149 cells added

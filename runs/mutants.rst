@@ -1,0 +1,58 @@
+Mutants that survive the bench
+==============================
+
+The sign-off command's ``mutants`` check passes at both levels, but it names
+the mutants that the bench does not kill. Each was applied by hand to a
+copy of the RTL, with a lane index so that it hits only the named lane, and
+every bench run was repeated on it. Memory writes and reads and the
+partition's outputs were traced on the real and the mutated RTL and
+compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 20 (partition)
+     - ``round_drop`` stuck at 1 in ``!round_drop`` (``match_round``, lane 1)
+     - killed by the stronger ``order`` run, which now emits pixel groups
+       whose bursts follow their own pixel back to back:
+       ``BENCH FAIL ... bin_data of pixel 2044 bin 2 real part expected -1157 got -966``
+   * - 7 (partition)
+     - reset value of ``product_valid`` inverted (lane 3)
+     - not seen at the ports: ``bin_output`` takes its valid from lane 0
+       only, and the one extra write lands in a bin that the next sweep
+       starts from zero
+   * - 28 (partition)
+     - ``copy_valid`` inverted in a clock-gate enable (lane 2)
+     - not seen at the ports: the gate closes wrongly only after a
+       one-cycle burst, which the top never sends; otherwise the stages stay
+       clocked while idle, which costs power only
+   * - 93 (partition)
+     - a memory's read enable ignores the pixel's top bit (lane 3)
+     - not seen at the ports: the extra reads are never used, because every
+       use of a memory's output follows a read of that memory
+   * - 98 and 99 (partition)
+     - reset values of ``fw_clear`` and ``fw_valid`` inverted
+     - not seen at the top's ports: the clear starts a cycle early and ends
+       by clearing address 0 again, and the spurious position-0 bursts only
+       read. The partition's own ``fw_`` outputs are wrong during reset,
+       which a bench of the partition alone would show; the project has
+       none, so this stays a known weakness
+   * - 94, 103, 109 (top run)
+     - the same ``fw_clear`` reset change, a read enable at positions 1 to
+       3, and ``written_pixel`` loaded one cycle early
+     - not seen at the ports, for the reasons above; 109 holds the same
+       burst's pixel one cycle earlier
+   * - 101 (top run)
+     - ``mul_partial_valid`` stuck at 1 in the twiddle engine
+     - not traced in simulation. Read from the RTL: where the stuck valid
+       enables the accumulator, the extra updates add partial products of a
+       fully shifted operand (zero) before the first step and shift the
+       sum only after ``mul_done``, when the product has been taken, so no
+       table entry should change; this is a reading, not a check
+
+These figures are from the partition's sign-off run of depth_partition-07
+and from a top-level run with ``--only lock,design,bench,mutants,coverage``
+(all mutants 30 of 30 caught, control logic 16 of 20).
