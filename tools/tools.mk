@@ -20,6 +20,9 @@ layout = BUILD_DIR=$(2) $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(3) 2>&1 || { tail -2
 # 37 ps (5% of the period) of their mean, and the flow's clock stage passes this on to clock_tree_synthesis.
 export CTS_ARGS := -max_skew 30
 
+# Abstract writer settings, sourced by the views stages
+export ABSTRACT_SCRIPT := tools/abstract.tcl
+
 # Simulation and equivalence
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
