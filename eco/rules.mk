@@ -79,7 +79,7 @@ $(ECO_PART_DIR)/final.gds: $(ECO_PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(ECO_PART_DIR)/logs/gds.log
 
 # Abstract and timing views, one corner a session
-$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb eco/partition_views.tcl $(PART_FLOW)/views.tcl
+$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT)
 	@mkdir -p $(ECO_PART_DIR)/views
 	@for corner in SS TT FF; do \
 		echo "layout: views at $$corner"; \

@@ -36,7 +36,8 @@ depth_partition-07 (side pins on M4 only):
 The merged abstract (the writer's default grows shapes until they join)
 covered the first 0.18 um of M4 along each side edge, so a pin had a wide
 shape beside it, whose spacing rule is larger than that between two wires.
-Written with ``-bloat_factor 0 -edge_detail 2.0``, the abstract keeps the
+Written without merging, and with exact shapes near the edges (the
+writer's settings are in ``tools/abstract.tcl``), the abstract keeps the
 partition's own wires near its edges and is solid further in. The top keeps
 M1 to M3 blocked over the partition, M4 blocked inside a 1 um band, and M5
 and M6 blocked but for the band along the edge with the M5 pins, so every

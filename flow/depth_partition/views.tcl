@@ -1,6 +1,7 @@
 # Partition abstract and timing views
 
 source flow/depth_partition/setup.tcl
+source $::env(ABSTRACT_SCRIPT)
 
 # Read one corner a session
 # With several corners loaded, every view would get the slow clock-to-output and hide hold misses at the top.
@@ -43,6 +44,6 @@ if {$corner eq "SS"} {
 # The obstructions are the partition's own shapes, unmerged, within 2 um of its edges, and solid further in. Merged
 # or layer-wide obstructions buried the M4 side pins, and the top's router then broke spacing at every pin it reached.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $build_dir/views/$design.lef
+    write_block_abstract $build_dir/views/$design.lef
     puts "flow: wrote $build_dir/views/$design.lef"
 }

@@ -1,6 +1,7 @@
 # Top-level abstract and timing views for chip integration
 
 source flow/kilim_dpu/setup.tcl
+source $::env(ABSTRACT_SCRIPT)
 
 # Read one corner a session
 # With several corners loaded, every view would get the slow clock-to-output and hide hold misses at the chip level.
@@ -26,6 +27,6 @@ puts "flow: wrote $build_dir/views/${design}_$corner_name.lib"
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {
-    write_abstract_lef $build_dir/views/$design.lef
+    write_block_abstract $build_dir/views/$design.lef
     puts "flow: wrote $build_dir/views/$design.lef"
 }
