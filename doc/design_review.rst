@@ -93,8 +93,8 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
    * - R10
      - The top's share of the IR-drop limit (2.2%) rested on no bump pitch.
      - note
-     - Bumps on M9 at a 40 um pitch, each given to sign-off as points on the
-       M9 straps under its pad.
+     - Bumps on M9 at a 20 um pitch with 10 um pads, each given to sign-off
+       as points on the M9 straps under its pad (a 40 um pitch left 17.4%).
      - the top's full sign-off run (``ir``), with the partition's own drop
        added by ``make targets-ir``
    * - R11

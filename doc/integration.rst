@@ -26,8 +26,8 @@ Outline and pins
    * - Signal layers
      - M1 to M7
    * - Supply
-     - M8 and M9 mesh, fed from bumps on M9 at a 40 um pitch, alternating
-       VDD and VSS
+     - M8 and M9 mesh, fed from bumps (hybrid bonds) on M9 at a 20 um pitch
+       with 10 um pads, alternating VDD and VSS
 
 Timing
 ------

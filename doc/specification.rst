@@ -364,9 +364,11 @@ M6 stays at a 5.4 um pitch, because a 2.7 um pitch left about 600 router
 violations over the memories.
 
 The top adds M7 straps down to the partitions' M6 pins and an M8 and M9
-mesh. Sign-off feeds the top's grid from a bump array on M9 at a 40 um
-pitch, alternating VDD and VSS, with each bump given as points on the M9
-straps under its pad (104 bumps, 240 feed points per rail). The 3% limit is
+mesh. Sign-off feeds the top's grid from a bump array on M9 at a 20 um
+pitch with 10 um pads, alternating VDD and VSS, with each bump given as
+points on the M9 straps under its pad. The block draws about 1.46 W on
+0.176 mm2 (8.3 W/mm2): a 40 um array left 17.4% of drop at the partitions,
+and the 20 um array 0.54% (VDD) and 0.57% (VSS) on the same layout. The 3% limit is
 shared as 0.8% for the partition and 2.2% for the top.
 
 Abstract and routing at the partition edges

@@ -44,11 +44,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Write the bump feed points
-# Bumps stand on a 40 um array, VDD and VSS alternating like a checkerboard.
+# Bumps stand on a 20 um array, VDD and VSS alternating like a checkerboard.
 # Each feeds its net at three points on every M9 strap of that net under its
-# 16 um pad.
-set pitch 40.0
-set pad 16.0
+# 10 um pad. A 40 um array left 17.4% of drop at the partitions, against 2.2%.
+set pitch 20.0
+set pad 10.0
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
 set height [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
