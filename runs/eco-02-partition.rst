@@ -38,5 +38,17 @@ patch is the same: 96 register inputs (64 ``AND2x2`` selects for
 
 The revision-2 top (``make eco-top``) is the revision-1 top of kilim_dpu-06
 with the new partition GDS and views; timed with those views it gives
-setup +69.6 ps and hold +13.6 ps at FF in the flow. The sign-off runs of
-revision 2 are recorded in the README's open items.
+setup +69.6 ps and hold +13.6 ps at FF in the flow.
+
+The revision-2 partition's full run passed every check but two: the
+pending rows of the static drop, which the new grid has mended (stale
+rows, now taken off), and the record, which has no row yet.
+
+.. code-block:: text
+
+   FAIL  ir           2 of 4 items passed, 566 s
+         fail pending/drop/VDD: nothing fails under the pending row depth_partition_rev2:ir:drop/VDD: remove the row
+   figures: ... power_mw=179.86 period_ns=0.7407 setup_slack_ns=0.012858 hold_slack_ns=0.012528 ...
+   SIGNOFF FAIL depth_partition_rev2 (not signed off): 29 passed; failed: ir; open: record
+
+The revision-2 top has not been through sign-off.

@@ -129,3 +129,11 @@ figure. Each run has a record beside this table.
      - -
      - 0
      - 182.6 x 72.6 um core, 149 cells added
+   * - kilim_dpu-06
+     - full sign-off, 26 checks passed (routing, drc, ir, record open)
+     - +78.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 530.9 x 331.8 um
