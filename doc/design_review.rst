@@ -105,7 +105,9 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - serious
      - Every sweep must open with pixel group 0. A sweep that opens with
        another pixel group is dropped whole and sets ``SWEEP_ORDER``.
-     - bench run ``order``
+     - bench run ``order`` (a sweep that opens with pixel group 5, and a
+       serpentine sweep whose frame group 0 runs down from pixel group 511
+       right after an apply)
    * - R12
      - An apply stays pending while the core is in reset. A staging write or
        a register-port reset in that time can change the staging bus while
@@ -114,5 +116,12 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - serious
      - The staging registers are frozen from the request until the handshake
        ends, against writes and ``reg_rst_n`` alike; such writes are
-       acknowledged and ignored.
-     - bench runs ``apply`` and ``handshake``
+       acknowledged and ignored. A register-port reset cancels a pending apply
+       only while the port sees the core in reset, and that view lags the core
+       by up to three ``reg_clk`` cycles. The core therefore answers a request
+       only once its background clear has ended, 256 ``clk`` cycles after its
+       reset, so a cancel never returns the staging registers to their reset
+       values during a load.
+     - bench runs ``apply`` and ``handshake`` (the sections on a
+       register-port reset in the last cycles of a core reset and soon after
+       it, which failed before the core waited for its clear)

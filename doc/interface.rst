@@ -446,7 +446,12 @@ staging registers and the request as they are, and the handshake completes
 when the core answers. So the core always loads the values that were in the
 staging registers when the apply was requested. When the core is held in
 reset, the request waits, and the core answers it after its reset ends,
-unless a register-port reset cancels it first (see `Resets`_).
+unless a register-port reset cancels it first (see `Resets`_). After a core
+reset the core answers a request only once the background memory is cleared,
+256 ``clk`` cycles after the reset ends. By then the register port has seen
+the reset end, which takes it at most three ``reg_clk`` cycles (30 ns at
+100 MHz; the rule holds for any ``reg_clk`` of 16 MHz or more), so a cancel
+that returns the staging registers to their reset values never meets a load.
 
 Readiness
 ~~~~~~~~~
@@ -495,14 +500,22 @@ registers return to their reset values, unless an apply was pending.
 
 A register-port reset that meets a pending apply keeps the staging registers
 for the whole length of the reset, even when the handshake ends before the
-reset does. If the register-port reset comes while the core is in reset, the pending apply is
-cancelled and the staging registers return to their reset values, so that a
-power-up state that looks like a pending apply never survives.
+reset does. If the register-port reset comes while the register port sees the
+core in reset, the pending apply is cancelled and the staging registers return
+to their reset values, so that a power-up state that looks like a pending
+apply never survives. The port sees the core's reset through a two-flop
+synchronizer on its own flag: from two or three ``reg_clk`` cycles after the
+core's reset starts until two or three cycles after it ends. A register-port
+reset that starts within those few cycles of either end finds one state or the
+other, and the outcome is whole either way: the apply is cancelled and the
+core stays not ready with ``CONFIG_LOST``, or it completes with the frozen
+values.
 
 If ``reg_rst_n`` is first sampled high on ``reg_clk`` edge t, the port serves a
 request sampled on edge t+2 or later. If ``rst_n`` is first sampled high on
-``clk`` edge t, the core can see an apply request from edge t+2 on; bursts are
-dropped until it is ready and armed.
+``clk`` edge t, the core answers an apply request from edge t+260 on, once the
+background memory is cleared; bursts are dropped until it is ready and
+armed.
 
 Shared resources
 ----------------

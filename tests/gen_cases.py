@@ -574,6 +574,27 @@ def order(run):
     run.status()
 
 
+    run.say("serpentine sweep whose frame group 0 runs down from pixel group 511")
+    # A readout that turns at every frame group opens every second sweep with
+    # pixel group 511. Such a sweep is dropped whole and sets SWEEP_ORDER, and
+    # the next sweep that opens with pixel group 0 is taken in full.
+    run.configure(sweep_frames=12)
+    run.apply_and_wait()
+    up, down = list(range(512)), list(range(511, -1, -1))
+    segment = run.segment()
+    for group, pixels in enumerate([down, up, down]):
+        for pixel in pixels:
+            segment.burst(pixel, group)
+    run.play(segment)
+    run.status()
+    segment = run.segment()
+    for group, pixels in enumerate([up, down, up]):
+        for pixel in pixels:
+            segment.burst(pixel, group)
+    run.play(segment)
+    run.status()
+
+
 def apply_cases(run):
     start(run)
     rng = run.rng
@@ -865,6 +886,55 @@ def handshake(run):
         run.apply_and_wait()
         run.status()
         short_check(run, 2)
+
+
+    run.say("register-port reset in the last cycles of a core reset, with an apply waiting")
+    # reg_rst_n falls 23 to 37 ns before rst_n rises, one clk cycle a step, so
+    # that the port's reset starts while the port still sees the core in reset
+    # and cancels the apply. The core must stay not ready with CONFIG_LOST, and
+    # must not load the staging registers while the cancel returns them to
+    # their reset values.
+    for lead in range(31, 51):
+        run.random_config(4)
+        segment = run.segment()
+        segment.reset(8)
+        segment.mark("apply")
+        segment.reset(232 - lead)
+        segment.mark("late")
+        segment.reset(lead)
+        segment.idle(16)
+        run.play(segment, during=[("wait_line", "apply"), ("write", CONTROL, 1), ("wait_line", "late"),
+                                  ("reg_reset", 4, True)], tail=0)
+        run.status(settle=600)
+        for address in READ_MASKS:
+            run.read(address)
+        run.random_config(4)
+        run.apply_and_wait()
+        short_check(run, 2)
+
+    run.say("register-port reset soon after a core reset ends, with an apply waiting")
+    # The port reset starts once the port has seen the core's reset end, and
+    # before the core answers the request, so the apply completes with the
+    # values that were frozen when it was requested.
+    for delay in (8, 27, 54, 108, 162):
+        run.random_config(4)
+        frozen = dict(run.staging)
+        segment = run.segment()
+        segment.reset(8)
+        segment.mark("apply")
+        segment.reset(232)
+        segment.idle(delay)
+        segment.mark("late")
+        segment.idle(16)
+        run.play(segment, during=[("wait_line", "apply"), ("write", CONTROL, 1), ("wait_line", "late"),
+                                  ("reg_reset", 4)], tail=0)
+        for address in READ_MASKS:
+            run.read(address, frozen[address])
+        run.wait_ready()
+        run.status()
+        short_check(run, 2)
+        for address in READ_MASKS:
+            run.read(address, frozen[address])
 
 
 def saturation(run):

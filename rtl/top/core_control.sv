@@ -76,7 +76,11 @@ module core_control
     .data_out(request_seen)
   );
 
-  assign request_arrives = apply_state == APPLY_IDLE && request_seen;
+  // Answer a request only once the background clear after a core reset has
+  // ended. By then the register side has seen the reset end, and no longer
+  // cancels the request and returns the staging registers to their reset
+  // values (256 clk cycles against at most three reg_clk cycles).
+  assign request_arrives = apply_state == APPLY_IDLE && request_seen && cleared;
   assign load = apply_state == APPLY_WAIT && wait_count == 4'd15;
 
   // Run the apply handshake
@@ -89,7 +93,7 @@ module core_control
       case (apply_state)
         APPLY_IDLE: begin
           wait_count <= 4'd0;
-          if (request_seen) begin
+          if (request_arrives) begin
             apply_state <= APPLY_WAIT;
           end
         end
