@@ -96,8 +96,8 @@ $(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(PART_DIR)/logs/gds.log
 
 # Abstract and timing views of the final layout, one corner a session
-$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) $(PART_SETUP) $(PART_SDC_FILES) FORCE
-	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
+$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(PART_SETUP) $(PART_SDC_FILES) FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 	@mkdir -p $(PART_DIR)/views $(PART_DIR)/logs
@@ -158,6 +158,7 @@ include flow/kilim_dpu/rules.mk
 model-test:
 	python3 tests/test_model.py
 	python3 tests/test_pending.py
+	python3 tests/test_absorb_pin_shapes.py
 
 # Run every bench run on the RTL
 bench:
@@ -278,8 +279,8 @@ include eco/rules.mk
 .PHONY: top-views handoff signoff
 
 # Abstract and timing views of the final top, one corner a session
-$(TOP_DIR)/stamps/views.stamp: $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) $(TOP_SETUP) $(TOP_SDC_FILES) FORCE
-	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) $(TOP_SETUP) $(TOP_SDC_FILES) --text '$(PNR_COMMAND)'
+$(TOP_DIR)/stamps/views.stamp: $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(TOP_SETUP) $(TOP_SDC_FILES) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(TOP_SETUP) $(TOP_SDC_FILES) --text '$(PNR_COMMAND)'
 
 $(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/stamps/views.stamp
 	@mkdir -p $(TOP_DIR)/views $(TOP_DIR)/logs

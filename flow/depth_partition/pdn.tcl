@@ -31,6 +31,9 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY MX R1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+source flow/lib/grid.tcl
+odd_via_pads M4 M5
+remove_vias_at_macro_edges M4 M5 0.15
 check_power_grid -net VDD
 check_power_grid -net VSS
 

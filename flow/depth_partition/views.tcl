@@ -45,5 +45,7 @@ if {$corner eq "SS"} {
 # or layer-wide obstructions buried the M4 side pins, and the top's router then broke spacing at every pin it reached.
 if {$corner eq "SS"} {
     write_block_abstract $build_dir/views/$design.lef
+    # Give each signal pin the block's own wire that overlaps it, which the abstract lists as an obstruction
+    puts [exec python3 scripts/absorb_pin_shapes.py $build_dir/views/$design.lef]
     puts "flow: wrote $build_dir/views/$design.lef"
 }

@@ -28,5 +28,7 @@ puts "flow: wrote $build_dir/views/${design}_$corner_name.lib"
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {
     write_block_abstract $build_dir/views/$design.lef
+    # Give each signal pin the block's own wire that overlaps it, which the abstract lists as an obstruction
+    puts [exec python3 scripts/absorb_pin_shapes.py $build_dir/views/$design.lef]
     puts "flow: wrote $build_dir/views/$design.lef"
 }
