@@ -29,4 +29,4 @@ EQUIV_TOOL := eqcheck
 
 # Settings that count as inputs of a stage
 SYNTH_COMMAND := $(SYNTH_TOOL) $(SYNTH_SCRIPT) threads=$(THREADS)
-PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS)
+PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS) $(CTS_ARGS)
