@@ -361,7 +361,13 @@ run at a 5.4 um pitch, 2.7 um apart: 0.216 um wide straps carry the
 memories' current from their M4 supply bars, and 0.12 um straps between
 them halve the length of M1 and M2 rail that a logic cell draws through.
 M6 stays at a 5.4 um pitch, because a 2.7 um pitch left about 600 router
-violations over the memories.
+violations over the memories. The vias from the wide straps to the 0.096 um
+bars have one row of cuts and an M4 pad three widths high, inside the bar: the
+grid generator's own pad covered the whole crossing, four widths high, which
+the deck forbids for a horizontal M4 shape. No M4 to M5 supply via lies within
+0.15 um of a memory's side edge, where a narrow strap crossing the bars' ends
+put a pad 37 nm from the wire on the memory's edge pin (the deck asks for
+40 nm).
 
 The top adds M7 straps down to the partitions' M6 pins and an M8 and M9
 mesh. Sign-off feeds the top's grid from a bump array on M9 at a 20 um
@@ -378,7 +384,11 @@ The partition's abstract holds its own shapes, unmerged, within 2 um of its
 edges, and is solid further in. The top blocks M1 to M3 over each
 partition, M4 inside a 1 um band along its edges, and M5 and M6 but for the
 band along the edge with the M5 pins, so that every side pin is reached
-along its own M4 track from outside the partition.
+along its own M4 track from outside the partition. Each signal pin of the
+abstract also holds the partition's own wire that overlaps it on its layer,
+which the abstract writer lists as an obstruction: seen as a foreign shape,
+that wire put the pin's inner end inside an end-of-line keep-out wherever the
+top's wire reached the pin.
 
 Revision 2
 ----------
