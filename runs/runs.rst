@@ -137,3 +137,11 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 530.9 x 331.8 um
+   * - depth_partition-08
+     - full sign-off, passed (supply vias at the memories, abstract pins)
+     - +26.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 182.6 x 72.6 um core
