@@ -13,3 +13,18 @@ depth_partition,setup_slack_ns,0.02685
 depth_partition,synth_cells,23303
 depth_partition,timed_endpoints,18032
 depth_partition,wire_length_um,279712
+depth_partition_rev2,bench_latency_cycles,11
+depth_partition_rev2,bench_samples_per_cycle,4
+depth_partition_rev2,cell_area_um2,4081.77
+depth_partition_rev2,core_area_um2,13260.3
+depth_partition_rev2,die_area_um2,13537.1
+depth_partition_rev2,eco_cells,149
+depth_partition_rev2,excepted_endpoints,0
+depth_partition_rev2,exceptions,1
+depth_partition_rev2,hold_slack_ns,0.012528
+depth_partition_rev2,period_ns,0.7407
+depth_partition_rev2,power_mw,179.857
+depth_partition_rev2,setup_slack_ns,0.012858
+depth_partition_rev2,synth_cells,23409
+depth_partition_rev2,timed_endpoints,18036
+depth_partition_rev2,wire_length_um,280666
