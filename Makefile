@@ -262,10 +262,28 @@ targets:
 	@$(TARGETS_COMMAND) && echo "targets: PASS (misses only where listed in signoff/pending)" \
 		|| { echo "targets: FAIL"; exit 1; }
 
-targets-ir:
+targets-ir: top-ir
 	@$(TARGETS_COMMAND) --signoff $(PART)=$(SIGNOFF_OUT)/$(PART)/report.json \
-		--signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP)/report.json \
+		--drops $(TOP)=$(TOP_IR_DIR)/drops.txt \
 		&& echo "targets-ir: PASS (misses only where listed in signoff/pending)" || { echo "targets-ir: FAIL"; exit 1; }
+
+# Static drop of the top's grid with each partition's current spread over its M6 to M7 vias
+# Sign-off's ir check takes each partition as one sink at its centre (see signoff/pending). This check stands in for
+# the top: it reads the instances' power from the top's full sign-off run, the partition's power from its own run,
+# and the bump points that the grid stage writes, at the typical corner's 0.7 V.
+TOP_IR_DIR := $(CHECK_DIR)/top_ir
+IR_VOLTS := 0.7
+.PHONY: top-ir
+top-ir:
+	@mkdir -p $(TOP_IR_DIR)
+	@partition_w=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000.0)' \
+		$(SIGNOFF_OUT)/$(PART)/report.json) || { echo "top-ir: FAIL no partition power in $(SIGNOFF_OUT)/$(PART)/report.json"; exit 1; }; \
+	limit=$$(sed -n 's/^ir_drop_pct = //p' signoff/$(TOP).limits.toml); \
+	ODB=$(TOP_DIR)/final.odb SOURCES=$(TOP_DIR)/power_sources.toml INSTANCE_POWER=$(SIGNOFF_OUT)/$(TOP)/power/instances.tsv \
+		PARTITION_W=$$partition_w VOLTS=$(IR_VOLTS) LIMIT_PCT=$$limit OUT=$(TOP_IR_DIR) \
+		$(call check_layout,scripts/top_ir.tcl,$(TOP_IR_DIR)/top_ir.log); status=$$?; \
+	grep '^top-ir:' $(TOP_IR_DIR)/top_ir.log | grep -v ' over '; \
+	python3 scripts/pending.py top-ir $$( [ $$status = 0 ] && echo pass || echo fail ) || exit 1
 
 own-checks: equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
 

@@ -151,8 +151,29 @@ def rail_drops(report_path):
     return drops
 
 
-def check_ir_drop(results, reports):
+def own_drops(path):
+    """Read RAIL PCT lines that an own drop check writes"""
     drops = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            raise ValueError("%s:%d: unread line %r" % (path, number, line))
+        drops["drop/" + fields[0]] = float(fields[1])
+    return drops
+
+
+def check_ir_drop(results, reports, own=None):
+    drops = {}
+    for level, path in (own or {}).items():
+        if not os.path.exists(path):
+            results.report(False, "IR drop", "no own drop result of %s (%s)" % (level, path))
+            return
+        drops[level] = own_drops(path)
+        if not drops[level]:
+            results.report(False, "IR drop", "the own drop result of %s names no rail" % level)
+            return
     for level, path in reports.items():
         if not os.path.exists(path):
             results.report(False, "IR drop", "no sign-off report of %s (%s)" % (level, path))
@@ -182,6 +203,8 @@ def main():
     parser.add_argument("--clock-report", required=True, help="flat clock arrivals")
     parser.add_argument("--signoff", action="append", default=[],
                         help="LEVEL=report.json of a full sign-off run; the IR drop is judged only with these")
+    parser.add_argument("--drops", action="append",
+                        help="LEVEL=FILE of an own drop check (RAIL PCT lines), in place of that level's sign-off drop")
     parser.add_argument("--pending", default=pending.PENDING, help="rows of listed misses")
     args = parser.parse_args()
 
@@ -208,7 +231,8 @@ def main():
     check_slvt(results, partition, top)
     check_clock_trees(results, ["depth_partition", "kilim_dpu"], args.clock_report)
     if args.signoff:
-        check_ir_drop(results, dict(entry.split("=", 1) for entry in args.signoff))
+        check_ir_drop(results, dict(entry.split("=", 1) for entry in args.signoff),
+                      dict(entry.split("=", 1) for entry in args.drops or []))
     else:
         print("targets: skip IR drop: no sign-off reports given; make targets-ir judges it after both full "
               "sign-off runs", flush=True)
