@@ -40,10 +40,11 @@ compared.
        read. The partition's own ``fw_`` outputs are wrong during reset,
        which a bench of the partition alone would show; the project has
        none, so this stays a known weakness
-   * - 94, 103, 109 (top run)
+   * - 94, 103, 110 (top run)
      - the same ``fw_clear`` reset change, a read enable at positions 1 to
-       3, and ``written_pixel`` loaded one cycle early
-     - not seen at the ports, for the reasons above; 109 holds the same
+       3, and ``written_pixel`` loaded one cycle early (``if (finish)``
+       inverted; numbered 109 in the earlier top run, the same change)
+     - not seen at the ports, for the reasons above; 110 holds the same
        burst's pixel one cycle earlier
    * - 101 (top run)
      - ``mul_partial_valid`` stuck at 1 in the twiddle engine
@@ -53,6 +54,8 @@ compared.
        sum only after ``mul_done``, when the product has been taken, so no
        table entry should change; this is a reading, not a check
 
-These figures are from the partition's sign-off run of depth_partition-07
-and from a top-level run with ``--only lock,design,bench,mutants,coverage``
-(all mutants 30 of 30 caught, control logic 16 of 20).
+The partition's list is the same in its sign-off runs of depth_partition-07
+and depth_partition-08. The top's list is from its full run of
+kilim_dpu-07 (all mutants 100% caught, control logic 80%, 16 of 20); an
+earlier top-level run with ``--only lock,design,bench,mutants,coverage``
+gave the same figures.

@@ -19,8 +19,10 @@ Latest run
 ----------
 
 The latest run is the one that CI made from a clean clone of commit
-``48747b3``, on the routed ``final`` databases of both levels with their
-extracted SPEF, with at most four threads.
+``36184dc``, on the routed ``final`` databases of both levels (the
+partition of depth_partition-08 and the top of kilim_dpu-07) with their
+extracted SPEF, with at most four threads. A run in the working copy on
+the same layouts gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -33,25 +35,43 @@ extracted SPEF, with at most four threads.
      - both layout netlists equivalent to the RTL
    * - ``scan-shift``
      - PASS
-     - partition 4 chains (889 to 890 flops), top 36 chains
+     - partition 4 chains (889 to 890 flops, 922 cycles), top 36 chains
+       (214 to 2,026 flops, 2,058 cycles)
    * - ``reset-xcheck``
      - PASS
-     - 600 core and 40 register cycles, ``STATUS`` reads 0x2
+     - ``STATUS`` reads 0x2 after both resets, from all X
    * - ``flat-timing``
      - PASS
      - func: setup +15.7 ps at SS, hold +13.0 ps at FF; scan_shift: hold
        +35.9 ps at SS and +13.0 ps at FF
    * - ``targets``
      - PASS with one listed miss
-     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 14.2% / 2.0% /
-       12.7%; clock skew across the levels 45.3 ps against the own bound of
-       30 ps (listed); the IR drop of both levels is judged by
-       ``make targets-ir`` after the full sign-off runs
+     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 14.2% / 4.1% /
+       12.9%; clock skew across the levels 43.5 ps against the own bound of
+       30 ps (listed)
+   * - ``top-ir`` and ``targets-ir`` (after both full sign-off runs, in the
+       working copy at commit ``62aeb2b``)
+     - PASS
+     - top grid 1.56% (VDD) and 1.59% (VSS) against 2.2%; with the
+       partition's own 0.47% and 0.43%, 2.03% and 2.02% against 3%
 
-The cross-level skew first read 81.3 ps, because the clock report mixed
-early and late derated arrivals; it now takes the late arrival of every
-register. The partition's registers lie 361.9 ps from the clock port on
-average and the top's 337.1 ps.
+Top-level drop with the partitions' current spread
+--------------------------------------------------
+
+Sign-off's ``ir`` check at the top takes each partition as one sink of its
+whole current at its centre (about 0.26 A a rail, which its current file
+shows entering the grid through the two M6 straps nearest that point), and
+reads 10.3% (VDD) and 13.3% (VSS) there. ``make top-ir`` stands in
+(``scripts/top_ir.tcl``, in the place and route tool's drop analysis): it
+writes two sink cells with one M6 pin each, places one on every M6 to M7
+via of each rail over each partition (476 a rail), gives each an equal
+share of the partition's power from the partition's own sign-off run,
+gives every top cell the power of the top's sign-off run, and feeds each
+rail at the bump points that the grid stage writes. M8 and M9 take M7's
+resistance, since the kit's LEF gives them none. It failed as it should
+with ten times the partition's power (15.6% and 15.9%), and on a feed
+point file with an unread line. ``make targets-ir`` adds the partition's
+own drop from its sign-off run.
 
 Earlier run
 -----------

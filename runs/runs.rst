@@ -145,3 +145,19 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 182.6 x 72.6 um core
+   * - kilim_dpu-07
+     - full sign-off, 26 checks passed (ir by the check's partition model, record open)
+     - +89.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 530.9 x 331.8 um
+   * - eco-03
+     - revision-2 ECO on depth_partition-08, full sign-off passed
+     - +12.9
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 182.6 x 72.6 um core, 149 cells added
