@@ -94,7 +94,10 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - The top's share of the IR-drop limit (2.2%) rested on no bump pitch.
      - note
      - Bumps on M9 at a 20 um pitch with 10 um pads, each given to sign-off
-       as points on the M9 straps under its pad (a 40 um pitch left 17.4%).
+       as points on the M9 straps under its pad. With each partition's current
+       spread over its supply vias the top's grid drops 1.56% and 1.59%
+       (``make top-ir``); sign-off's check, with each partition as one sink
+       at its centre, reads 10.3% and 13.3% (a tool row).
      - the top's full sign-off run (``ir``), with the partition's own drop
        added by ``make targets-ir``
    * - R11

@@ -373,8 +373,12 @@ The top adds M7 straps down to the partitions' M6 pins and an M8 and M9
 mesh. Sign-off feeds the top's grid from a bump array on M9 at a 20 um
 pitch with 10 um pads, alternating VDD and VSS, with each bump given as
 points on the M9 straps under its pad. The block draws about 1.46 W on
-0.176 mm2 (8.3 W/mm2): a 40 um array left 17.4% of drop at the partitions,
-and the 20 um array 0.54% (VDD) and 0.57% (VSS) on the same layout. The 3% limit is
+0.176 mm2 (8.3 W/mm2). Sign-off's drop check takes each partition as one sink
+of its whole current at its centre, and read 17.4% there with a 40 um array
+and 10.3% (VDD) and 13.3% (VSS) with the 20 um array. With each partition's
+current spread over its 476 M6 to M7 vias a rail, as the project's own check
+``make top-ir`` takes it, the top's grid drops 1.56% (VDD) and 1.59% (VSS).
+The 3% limit is
 shared as 0.8% for the partition and 2.2% for the top.
 
 Abstract and routing at the partition edges
