@@ -142,7 +142,8 @@ partition's ``fw_*`` registers for the east one.
      - as ``dl_*``
      - out
      - east
-     - registered copy of ``dl_*``
+     - registered copy of ``dl_*``, but ``fw_valid`` and ``fw_clear`` are 0
+       after each clock edge at which ``rst`` is high
    * - ``ub_valid``, ``ub_pixel``, ``ub_data``
      - 1, 9, 256
      - in

@@ -37,9 +37,12 @@ compared.
      - reset values of ``fw_clear`` and ``fw_valid`` inverted
      - not seen at the top's ports: the clear starts a cycle early and ends
        by clearing address 0 again, and the spurious position-0 bursts only
-       read. The partition's own ``fw_`` outputs are wrong during reset,
-       which a bench of the partition alone would show; the project has
-       none, so this stays a known weakness
+       read. Killed since by the partition's own bench
+       (``tb/depth_partition_tb.sv``, an ``[[extra_bench]]`` of the
+       partition's sign-off configurations), which checks every ``fw_``
+       output against the registered ``dl_`` inputs at every edge, through
+       random reset pulses; with ``fw_valid`` reset to 1 it fails at the
+       first reset edge (``BENCH FAIL ... fw_valid 1, expected 0``)
    * - 94, 103, 110 (top run)
      - the same ``fw_clear`` reset change, a read enable at positions 1 to
        3, and ``written_pixel`` loaded one cycle early (``if (finish)``
@@ -55,7 +58,8 @@ compared.
        table entry should change; this is a reading, not a check
 
 The partition's list is the same in its sign-off runs of depth_partition-07
-and depth_partition-08. The top's list is from its full run of
+and depth_partition-08; with the partition's own bench, a run with
+``--only lock,design,bench,coverage,mutants`` leaves 7, 28 and 93. The top's list is from its full run of
 kilim_dpu-07 (all mutants 100% caught, control logic 80%, 16 of 20); an
 earlier top-level run with ``--only lock,design,bench,mutants,coverage``
 gave the same figures.

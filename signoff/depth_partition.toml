@@ -16,6 +16,12 @@ sdc = ["constraints/depth_partition.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/depth_partition.scan_shift.sdc"]
 
+# A bench of the partition alone: the forward hop at its own ports, reset pulses included
+[[extra_bench]]
+top = "depth_partition_tb"
+files = ["tb/depth_partition_tb.sv"]
+plusargs = ["+test=forward"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
