@@ -273,17 +273,27 @@ targets-ir: top-ir
 # and the bump points that the grid stage writes, at the typical corner's 0.7 V.
 TOP_IR_DIR := $(CHECK_DIR)/top_ir
 IR_VOLTS := 0.7
-.PHONY: top-ir
-top-ir:
-	@mkdir -p $(TOP_IR_DIR)
+
+# $(call top_ir,KEY,TOP_ODB,TOP_REPORT_DIR,PARTITION_REPORT_DIR,OUT_DIR), in a recipe
+define top_ir
+	@mkdir -p $(5)
 	@partition_w=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000.0)' \
-		$(SIGNOFF_OUT)/$(PART)/report.json) || { echo "top-ir: FAIL no partition power in $(SIGNOFF_OUT)/$(PART)/report.json"; exit 1; }; \
+		$(4)/report.json) || { echo "$(1): FAIL no partition power in $(4)/report.json"; exit 1; }; \
 	limit=$$(sed -n 's/^ir_drop_pct = //p' signoff/$(TOP).limits.toml); \
-	ODB=$(TOP_DIR)/final.odb SOURCES=$(TOP_DIR)/power_sources.toml INSTANCE_POWER=$(SIGNOFF_OUT)/$(TOP)/power/instances.tsv \
-		PARTITION_W=$$partition_w VOLTS=$(IR_VOLTS) LIMIT_PCT=$$limit OUT=$(TOP_IR_DIR) \
-		$(call check_layout,scripts/top_ir.tcl,$(TOP_IR_DIR)/top_ir.log); status=$$?; \
-	grep '^top-ir:' $(TOP_IR_DIR)/top_ir.log | grep -v ' over '; \
-	python3 scripts/pending.py top-ir $$( [ $$status = 0 ] && echo pass || echo fail ) || exit 1
+	ODB=$(2) SOURCES=$(TOP_DIR)/power_sources.toml INSTANCE_POWER=$(3)/power/instances.tsv \
+		PARTITION_W=$$partition_w VOLTS=$(IR_VOLTS) LIMIT_PCT=$$limit OUT=$(5) \
+		$(call check_layout,scripts/top_ir.tcl,$(5)/top_ir.log); status=$$?; \
+	grep '^top-ir:' $(5)/top_ir.log | grep -v ' over '; \
+	python3 scripts/pending.py $(1) $$( [ $$status = 0 ] && echo pass || echo fail ) || exit 1
+endef
+
+.PHONY: top-ir top-ir-rev2
+top-ir:
+	$(call top_ir,top-ir,$(TOP_DIR)/final.odb,$(SIGNOFF_OUT)/$(TOP),$(SIGNOFF_OUT)/$(PART),$(TOP_IR_DIR))
+
+# The revision-2 top, with the revision-2 partition's power, after both revision-2 sign-off runs
+top-ir-rev2:
+	$(call top_ir,top-ir-rev2,build/eco/$(TOP)/final.odb,$(SIGNOFF_OUT)/$(TOP)_rev2,$(SIGNOFF_OUT)/$(PART)_rev2,$(CHECK_DIR)/top_ir_rev2)
 
 own-checks: equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
 
@@ -346,7 +356,7 @@ signoff: partition-final partition-views top-final eco-partition eco-top
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
 		signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-equiv own-checks targets-ir || status=1; \
+	$(MAKE) --no-print-directory eco-equiv own-checks targets-ir top-ir-rev2 || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
 
 # Small copies of the layout pictures for the documents
