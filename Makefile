@@ -356,7 +356,7 @@ signoff: partition-final partition-views top-final eco-partition eco-top
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
 		signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-equiv own-checks targets-ir top-ir-rev2 || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks targets-ir top-ir-rev2 || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
 
 # Small copies of the layout pictures for the documents

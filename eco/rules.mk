@@ -129,3 +129,9 @@ eco-top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/reports/final_rev2.rpt
 eco-signoff: eco-partition eco-top
 	signoff run signoff/$(PART)_rev2.toml -j $(ECO_THREADS) --out build/signoff/$(PART)_rev2
 	signoff run signoff/$(TOP)_rev2.toml -j $(ECO_THREADS) --out build/signoff/$(TOP)_rev2
+
+# The ECO leaves the top's layout as revision 1 made it
+# Sign-off's frozen check refuses a final layout equal to its start, so this comparison stands in for it at the top.
+.PHONY: eco-top-same
+eco-top-same: $(ECO_TOP_DIR)/final.gds
+	@python3 scripts/same_layout.py $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def

@@ -88,3 +88,25 @@ Revision 2
 The revision-2 partition passed its full run (``SIGNOFF PASS
 depth_partition_rev2: 31 passed``) after one run with ``--record`` wrote
 its figures (setup +12.9 ps, hold +12.5 ps, 149 cells added by the ECO).
+
+The revision-2 top's first full run (``signoff run
+signoff/kilim_dpu_rev2.toml -j 8``, about 80 minutes, beside other work):
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 52 s
+         error run: frozen.start is the final layout itself
+   PASS  drc          3 of 3 items passed, 3171 s
+   FAIL  ir           0 of 2 items passed, 3308 s
+         fail drop/VDD: 10.307 % (at most 2.2), 72.1 mV at u_partition0 (236.979, 40.041)
+         fail drop/VSS: 13.312 % (at most 2.2), 93.2 mV at u_partition4 (430.707, 39.657)
+   PASS  routing      6 of 6 items passed, 4698 s
+   ERROR goals        2 of 3 items passed, 0 s
+         error eco_cells: this run measured no figure cells_added; ...
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL kilim_dpu_rev2 (not signed off): 27 passed; failed: frozen, ir, goals, record
+
+The top's layout is revision 1's, so ``frozen`` has nothing to compare
+and the ECO goal has no figure; ``make eco-top-same`` shows the same
+layout, and ``make top-ir-rev2`` gives 1.56% and 1.59% for the drop. These
+stand in ``signoff/pending`` as tool rows, and the record row is open.

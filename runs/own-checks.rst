@@ -55,6 +55,18 @@ the same layouts gave the same figures.
      - top grid 1.56% (VDD) and 1.59% (VSS) against 2.2%; with the
        partition's own 0.47% and 0.43%, 2.03% and 2.02% against 3%
 
+Revision-2 top: the same layout
+-------------------------------
+
+The revision-2 top is the revision-1 top's layout with the new partition's
+GDS and views. Sign-off's ``frozen`` check refuses to compare a final
+layout with a start that is the same file, so ``make eco-top-same``
+(``scripts/same_layout.py``) stands in: it compares the two DEFs' placed
+components and their digests. On the layouts of kilim_dpu-07 it found
+1,974,720 components in each, none added, removed or moved, and the same
+file by sha256. With one partition moved by 0.096 um in a copy of the DEF
+it failed, naming ``u_partition0``.
+
 Top-level drop with the partitions' current spread
 --------------------------------------------------
 
