@@ -65,3 +65,12 @@ width in height and no M4 gap under 40 nm. The ``drc`` check alone, with
    * - Power (sign-off, bench workload)
      - not recorded here
      - 179.8 mW
+
+Once the partition's own bench (``tb/depth_partition_tb.sv``) had joined
+its sign-off configuration as an ``[[extra_bench]]``, the full run was
+made again, alone (``signoff run signoff/depth_partition.toml -j 12``):
+``SIGNOFF PASS depth_partition: 29 passed``, with mutants 7, 28 and 93
+left (see ``runs/mutants.rst``). An earlier attempt at that run shared its
+report folder with a second full run that a dry run of ``make signoff``
+had started by mistake (the recipe holds ``$(MAKE)``, which make runs even
+with ``-n``); both were set aside.
