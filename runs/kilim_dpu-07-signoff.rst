@@ -88,6 +88,8 @@ Revision 2
 The revision-2 partition passed its full run (``SIGNOFF PASS
 depth_partition_rev2: 31 passed``) after one run with ``--record`` wrote
 its figures (setup +12.9 ps, hold +12.5 ps, 149 cells added by the ECO).
+That run came before the partition's own bench joined the revision-2
+configuration, and was not made again with it.
 
 The revision-2 top's first full run (``signoff run
 signoff/kilim_dpu_rev2.toml -j 8``, about 80 minutes, beside other work):
