@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.5, fakeram7_256x32 = 1.2 }
+
+# Outline fixed at RTL freeze: 62% starting utilization, 183.7 x 73.7 um
+[[goal]]
+figure = "die_area_um2"
+min = 13500
+max = 13560

@@ -62,3 +62,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 1.6:1, 530.9 x 331.8 um
+[[goal]]
+figure = "die_area_um2"
+min = 176000
+max = 176300
