@@ -11,3 +11,10 @@ check_equiv = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_RTL="$(4)"
 
 # Four-state simulation of a check bench: $(CHECK_SIM) FILE_LIST TOP
 CHECK_SIM := tools/check_sim.sh
+
+# Equivalence of an ECO netlist, guided by the stages of its synthesis
+# $(call check_eco_equiv,TOP,NETLIST,STAGES_DIR,WORK_DIR,RTL,LIBERTY,THREADS)
+check_eco_equiv = ECO_THREADS=$(7) ECO_RTL="$(5)" ECO_LIBS="$(6)" tools/eqcheck_eco.sh $(1) $(2) $(3) $(4)
+
+# Synthesis wrapper that keeps the inner stages as guides for that check
+SYNTH_STAGES_SCRIPT := tools/equiv_stages.tcl
