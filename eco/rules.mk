@@ -29,7 +29,7 @@ $(ECO_PART_RTL): $(ECO_DIR)/stamps/rtl.stamp
 # Synthesize the patched partition
 # The project's synthesis script runs through the stage wrapper, which caps its threads and keeps the inner stages as
 # guides for the equivalence check.
-ECO_SYNTH_SCRIPTS := $(SYNTH_SCRIPT) tools/equiv_stages.tcl
+ECO_SYNTH_SCRIPTS := $(SYNTH_SCRIPT) $(SYNTH_STAGES_SCRIPT)
 
 $(ECO_PART_DIR)/stamps/1_synth.stamp: $(ECO_DIR)/stamps/rtl.stamp $(PART_SDC_FILES) $(ECO_SYNTH_SCRIPTS) FORCE
 	@mkdir -p $(@D)
@@ -79,7 +79,7 @@ $(ECO_PART_DIR)/final.gds: $(ECO_PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(ECO_PART_DIR)/logs/gds.log
 
 # Abstract and timing views, one corner a session
-$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT)
+$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py
 	@mkdir -p $(ECO_PART_DIR)/views
 	@for corner in SS TT FF; do \
 		echo "layout: views at $$corner"; \
@@ -90,8 +90,7 @@ $(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb eco/partition_views
 # Prove the ECO netlist against the patched RTL
 # Only a clean proof passes, because an undecided point can hide a real difference.
 eco-equiv: $(ECO_PART_DIR)/final.odb
-	@ECO_THREADS=$(ECO_THREADS) ECO_RTL="$(ECO_PART_RTL)" ECO_LIBS="$(PART_LIBERTY)" \
-		tools/eqcheck_eco.sh $(PART) $(ECO_PART_DIR)/final.v $(ECO_PART_DIR)/stages $(ECO_PART_DIR)/equiv
+	@$(call check_eco_equiv,$(PART),$(ECO_PART_DIR)/final.v,$(ECO_PART_DIR)/stages,$(ECO_PART_DIR)/equiv,$(ECO_PART_RTL),$(PART_LIBERTY),$(ECO_THREADS))
 
 # Top level with the revision-2 partition
 # The top's netlist and layout are frozen, so its own files are copied, its GDS is merged again with the new
