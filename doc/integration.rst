@@ -1,10 +1,17 @@
 Integration notes
 =================
 
-Kilim-DPU is delivered as one hardened top level, ``kilim_dpu``, which the
-die carries 16 times for a 256x128 array. These notes give what you need to
-place and connect it. The behaviour at the ports is in the *Kilim-DPU
-interface*, and the structure in the *Kilim-DPU specification*.
+Kilim-DPU is delivered as one hardened block, ``kilim_dpu``, which the die
+carries 16 times for a 256x128 array. One block takes the sample stream of a
+64x32-pixel tile at its west edge and sends eight complex depth bins per pixel
+from its east edge. It contains eight hardened copies of one partition,
+``depth_partition``, in four rows of two, and 136 SRAM macros. Its
+behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
+structure in the *Kilim-DPU specification*.
+
+Figures measured on a layout name the run that made them. The released
+layouts are those of |top run| (top level), |partition run| (partition,
+revision 1) and |eco run| (partition, revision 2).
 
 Outline and pins
 ----------------
@@ -15,69 +22,573 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 530.9 x 331.8 um, 1.6:1, west and east the short edges
+     - 530.9 x 331.8 um, 1.6:1, with the short edges west and east
    * - West edge
-     - ``smp_*``, from the abutting column buffer
+     - ``smp_*`` (75 pins), from the abutting column buffer, on M4, 0.48 um
+       apart around the middle of the edge
    * - East edge
-     - ``bin_*`` (1,034 pins), toward the depth-frame writer across a channel
+     - ``bin_*`` (1,034 pins), toward the depth-frame writer across a
+       channel, on M4, each at the height of the partition pin that feeds it
    * - North edge
-     - ``clk``, ``rst_n``, ``reg_*``, ``reg_clk``, ``reg_rst_n``,
-       ``scan_*``, ``test_mode``
+     - on M5: the register port (``reg_*``, ``reg_clk``, ``reg_rst_n``) over
+       the north-west corner, then ``rst_n``, ``test_mode``, ``scan_en`` and
+       scan bits 32 to 35 over the west strip, scan bits 0 to 15 over the
+       west column of partitions and 16 to 31 over the east column, and
+       ``clk`` over the channel between the columns
+   * - South edge
+     - no pins
+   * - Pin shapes
+     - 0.3 um deep and 24 nm wide, on the 48 nm M4 and M5 tracks, wholly
+       inside the outline
    * - Signal layers
      - M1 to M7
-   * - Supply
-     - M8 and M9 mesh, fed from bumps (hybrid bonds) on M9 at a 20 um pitch
-       with 10 um pads, alternating VDD and VSS
+   * - Supply layers
+     - M7 straps to the partitions, and an M8 and M9 mesh fed from bumps on
+       M9 (see `Power`_)
 
-Timing
-------
+The outline is fixed by the *Kilim-DPU specification*, section Floorplan,
+and the pin rules are those of the top's floorplan as built in |top run|.
+The block's abstract gives the exact position of every pin. Inside the
+outline the partitions take two columns with a 10 um channel between them.
+The top's own logic sits in a 143.7 um strip at the west edge and its east
+collector in a 7.3 um strip at the east edge (*Kilim-DPU specification*,
+section Floorplan).
 
-The core clock is 1.35 GHz and the register clock 100 MHz, asynchronous to
-each other. The block's constraints assume the budgets below outside its
-pins, counted from the mean clock arrival at the block's port registers.
+Timing at the ports
+-------------------
+
+``clk`` runs at 1.35 GHz (740.7 ps) and ``reg_clk`` at 100 MHz, and the two
+are asynchronous. In the ``scan_shift`` mode both run at 10 ns. The block's
+SDC, one for each mode (``func`` and ``scan_shift``) in ps and fF, assumes
+the budgets below outside its pins. Each budget is the largest delay outside
+the pin, counted from the mean clock arrival at the block's own registers
+(see `Clock`_). The minimum outside delay is 0 at every pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
+     - Clock
      - Outside budget
    * - ``smp_*`` in
      - func
+     - ``clk``
      - 260 ps
    * - ``bin_*`` out
      - func
+     - ``clk``
      - 330 ps
-   * - ``reg_*`` in and out
-     - func, scan_shift
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``scan_in[35]``
+       in, ``reg_ack``, ``reg_rdata``, ``scan_out[35]`` out
+     - func and scan_shift
+     - ``reg_clk``
      - 4 ns
-   * - every port
+   * - ``scan_en``, ``test_mode``, ``scan_in[34:0]`` in, ``scan_out[34:0]``
+       out
+     - func
+     - ``clk``
+     - 50 ps
+   * - every other port
      - scan_shift
+     - its own clock
      - 4 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - func
+     - none
+     - no input delay, see `Resets`_
 
-Each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in the
-block's analysis. The constraints are in ``constraints/``, one file for each
-mode (``func`` and ``scan_shift``), both in ps and fF.
+The chains shift only in ``scan_shift``, so the 50 ps on the test ports in
+``func`` is a token budget that keeps every port timed. Each input is driven
+by a ``BUFx4_ASAP7_75t_L`` and each output is loaded with 5 fF. The clocks
+carry 22 ps of setup and 8 ps of hold uncertainty, and every delay is
+derated by 5% for on-chip variation. Paths between ``clk`` and ``reg_clk``
+are bounded to one core period and have no hold check, because each passes
+a two-flop synchronizer or the apply handshake.
 
-The depth-frame writer can count on a fixed latency of 11 ``clk`` cycles from
-the fourth cycle of a burst at the west port to its east word.
+In |top run| sign-off's ``sdc`` and ``constrained`` checks pass, with a worst
+setup slack of +89.4 ps at the slow corner and a worst hold slack of
++13.2 ps at the fast corner.
 
-Test
+Clock
+-----
+
+``clk`` enters at the north edge over the channel between the columns. The
+top's register tree hangs one trunk for each column from its root. The
+trunk buffer in the middle channel drives a buffer in each of the two
+channels that hold the partitions' clock pins, and each of these drives the
+two partitions facing it. Each partition builds its own tree from its pin,
+and ``reg_clk`` has a small tree of its own. The tree builder is bounded to
+30 ps of skew at both levels (|top run|).
+
+The figures below are at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Insertion delay from the ``clk`` pin to the top's 6,076 registers
+     - 330.5 ps least, 340.9 ps mean, 359.0 ps most
+     - |top run|, final stage
+   * - Spread of the top's registers
+     - 28.4 ps
+     - |top run|, final stage
+   * - ``clk`` pin to the partitions' clock pins
+     - 177.7 ps (``u_partition0``), 176.4 ps (``u_partition4``)
+     - |top run|, final stage
+   * - Partition's own insertion delay, from its timing view
+     - 185.6 ps
+     - *Kilim-DPU specification*, section Clock structure
+   * - ``clk`` pin to the partitions' registers
+     - about 363.3 ps and 362.0 ps, 22.3 ps and 21.1 ps after the top's mean
+     - |top run|, final stage
+   * - Skew across both levels, earliest to latest ``clk`` register
+     - 43.5 ps, against the project's own bound of 30 ps
+     - own checks, latest run
+   * - ``reg_clk`` insertion delay and skew
+     - not measured in the recorded runs of this layout
+     -
+
+The port budgets count from the mean arrival at the top's registers, not from
+the ``clk`` pin. To use them as they stand, your tree must deliver ``clk`` to
+the block's pin one mean insertion delay (see the table above) ahead of the
+clock at the neighbours' registers, the column buffer to the west and the
+depth-frame writer to the east. Any difference from that comes out of the
+budgets.
+
+The skew across the levels misses the project's own bound, because the
+top's tree comes out faster once routed and extracted than the trunks do
+(|top run|). Timing of both levels flat, with propagated clocks and the
+extracted parasitics of both, passes with setup +15.7 ps at the slow corner
+and hold +13.0 ps at the fast corner in ``func`` (own checks, latest run).
+
+Latency
+-------
+
+The latency is fixed at 11 ``clk`` cycles and never changes. If the fourth
+cycle of a burst is sampled at the west pins on rising edge t of ``clk``,
+its east word is on ``bin_*`` for sampling at edge t+11 (*Kilim-DPU
+interface*, section Latency). Only an accepted burst of the sweep's last
+frame group gives an east word, and ``bin_valid`` is high for exactly that
+cycle.
+
+The bench counts the ``clk`` cycles from the fourth cycle of each pixel
+group's last burst to its east word, and fails if the count is not the same
+for every word. On its workload run it read 11 cycles for revision 1 (the
+recorded sign-off run of depth_partition-07) and for revision 2 (|eco run|).
+The top's sign-off limit ``bench_latency_cycles`` allows at most 12. The
+eleven stages are listed in the *Kilim-DPU specification*, section Latency. An
+east-column partition sees its input one stage later and its bins make one hop
+less, so both columns give the same count.
+
+Accumulate loop
+---------------
+
+Each partition has four lanes, and each lane holds two bins (2l and 2l+1 for
+lane l) of the partition's 256 pixels. A lane closes the accumulation of
+both bins in one ``clk`` cycle. The structure below is that of the lane's RTL
+and of the partition's floorplan, and revision 2 leaves it as it is.
+
+A burst passes the lane's stages in order: copy (local copies of the sample
+and the two twiddles), product, round, and sum. Each bin is a complex
+accumulator of two 32-bit parts, so the sum stage holds four accumulators.
+
+Operand select
+   The operand of each accumulator is an AND-OR of two sources, the
+   registered bin word read from memory (``select_ram``) and the
+   accumulator's own output (``select_sum``). With neither select the
+   operand is zero. The product stage decodes both selects and the round
+   stage registers them, so the loop cycle holds only the AND-OR gate and
+   the adder.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Frame of the burst
+        - Condition
+        - Operand
+      * - first
+        - burst of frame group 0, no hit
+        - zero
+      * - first
+        - later frame group, no hit
+        - bin word read from memory
+      * - first
+        - hit on a burst that did not emit
+        - the accumulator's own output
+      * - first
+        - hit on a burst that emitted
+        - zero
+      * - second to fourth
+        - any
+        - the accumulator's own output
+
+Forwarding
+   A burst of a pixel can arrive before the previous burst of that pixel has
+   been written back. In the product stage the lane compares the burst's local
+   pixel with three places where that previous burst can still be: the round
+   stage and the sum stage, each holding a fourth frame that was not dropped,
+   and the written-back pixel in the cycle after its write, because a read on
+   the write edge returns the old word. A match is a hit. On a hit the operand
+   is the sum register itself. The sum stage's clock gate opens only for a
+   valid burst in the round stage, so the register still holds the previous
+   burst's final sum when the next burst enters. A dropped burst never sets a
+   hit, because the drop flag travels with the burst (*Design review*, case
+   R7). The start flag is not looked at on a hit. Under the legal order the
+   burst before a frame-group-0 burst of the same pixel belongs to the last
+   frame group and has emitted, which gives zero.
+
+The add
+   Each accumulator adds the rounded 22-bit product term, sign-extended, to
+   its operand in a 32-bit two's-complement adder, four adders a lane. The
+   loop is the path from the sum register through the AND-OR and the adder
+   back to the sum register.
+
+Write-back
+   A burst finishes when its fourth frame leaves the sum stage and was not
+   dropped. Bin b's two parts are then written as one word to the memory of
+   that bin that holds the pixel (bit 7 of the local pixel chooses between
+   the two), at the pixel's lower seven bits, and as zero after an emit.
+   The emitted sums go to the bin output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Content
+   * - ``read_word[0:1]``
+     - 2 x 64
+     - ``u_pipe_gate``
+     - bin word read for the first frame, one for each bin
+   * - ``round_term[0:3]``
+     - 4 x 22
+     - ``u_pipe_gate``
+     - rounded product terms
+   * - ``select_ram``, ``select_sum``
+     - 1 each
+     - ``u_pipe_gate``
+     - operand select for the next sum
+   * - ``sum[0:3]``
+     - 4 x 32
+     - ``u_sum_gate``
+     - accumulators, real part of the lane's bin b in ``sum[2b]``
+   * - ``sum_pos``, ``sum_pixel``, ``sum_emit``, ``sum_drop``
+     - 2, 8, 1, 1
+     - ``u_sum_gate``
+     - tags of the frame in the sum stage
+   * - ``written_pixel``, ``written_emit``
+     - 8, 1
+     - ``clk``
+     - last written-back burst, loaded when a burst finishes
+   * - ``copy_valid`` to ``sum_valid``, ``written_valid``
+     - 1 each
+     - ``clk``
+     - valid bits, the only loop registers with a reset
+
+The copy, product and round stages share one clock gate (``u_pipe_gate``),
+enabled while a valid frame is in the lane's input or in the first two
+stages. The sum stage has its own gate (``u_sum_gate``), enabled by the
+round stage's valid bit. ``scan_en`` opens both gates.
+
+In the floorplan the lanes are vertical slices of the partition. From west to
+east it holds the entry logic, the background memory, lanes 0 to 3 and the bin
+output. Each lane's four bin memories stand at its slice's edges, with bin 2l
+in the north row and bin 2l+1 in the south row. The memories of local pixels 0
+to 127 stand on the west side, mirrored so that their pins face east, and
+those of local pixels 128 to 255 on the east side with their pins facing west.
+The lane's logic column lies between them, and its width is set in proportion
+to the lane's register area. The floorplan places only the macros and pins. No
+region holds the loop's cells, and the timing-driven placer puts them near the
+memories that they read and write. The routed partition of |partition run| was
+read for these notes. Each lane has 271 loop registers (the sum stage, the
+selects and the read words). All but two of those of lanes 1 to 3 lie within
+their own columns, while 117 of lane 0's lie west of its column, most of them
+around the background memory.
+
+Power
+-----
+
+The block draws 1,461.7 mW on the bench's workload (sign-off power,
+|top run|), about 8.3 W/mm2 (*Kilim-DPU specification*, section Power). Each
+partition draws 179.8 mW (|partition run|), about 0.26 A a rail (own checks,
+latest run).
+
+Supply enters only from bumps on M9, given as hybrid bonds to the sensor
+die. The grid stage writes the bump array that sign-off and the own drop
+check feed, and your bump field must match it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump array
+     - 20 um pitch, 10 um pads, first bump centred 10 um from the south and
+       west edges
+   * - Nets
+     - VDD and VSS alternating as a checkerboard, VDD on the south-west
+       corner bump
+   * - Count
+     - 459 bumps, 626 VDD and 598 VSS feed points (kilim_dpu-06)
+   * - Feed
+     - three points, 5 um apart, on every M9 strap of the bump's net under
+       its pad
+   * - Top grid
+     - M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch, M7 straps of
+       0.544 um at 5.4 um down to the partitions' M6 supply pins, M1, M2,
+       M5 and M6 in the strips and channels
+   * - Partition grid
+     - M1 and M2 rails, two sets of M5 straps at 5.4 um, M6 straps as the
+       supply pins, 476 M6 to M7 vias a rail under the top's M7
+
+The array and the grids are those of the *Kilim-DPU specification*, section
+Power, as the grid stages built them for |top run| and |partition run|.
+A 40 um array with 16 um pads left 17.4% of drop at the partitions
+(kilim_dpu-06), so the 20 um pitch is a requirement on your bump field.
+
+The static drop limit of 3% a rail is shared as 0.8% for the partition and
+2.2% for the top (*Kilim-DPU specification*, section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Source
+   * - Partition
+     - 0.8%
+     - 0.47%
+     - 0.43%
+     - sign-off ``ir``, |partition run|
+   * - Top grid
+     - 2.2%
+     - 1.56%
+     - 1.59%
+     - own check ``make top-ir`` on |top run|
+   * - Both levels
+     - 3%
+     - 2.03%
+     - 2.02%
+     - own check ``make targets-ir``
+   * - Top grid, by sign-off's model
+     - 2.2%
+     - 10.30% (fails)
+     - 13.31% (fails)
+     - sign-off ``ir``, |top run|
+
+The top's drop was judged by the own check, not by sign-off. Sign-off's
+``ir`` check models each hardened partition as one sink of its whole current
+at its centre, which then enters the top's grid through the two M6 straps
+nearest that point. It reads 72.1 mV on VDD at the centre of
+``u_partition0`` and 93.2 mV on VSS at the centre of ``u_partition4``
+(|top run|, the last row above). A partition draws its current through its
+M6 to M7 vias, spread over its area, so the figure is that of the check's
+model, and it stands as a tool row in the list of open sign-off rows.
+Splitting the abstract's supply pins into 5.4 um pieces, in a scratch copy,
+left the figure as it was, because the check lumps the instance rather than
+its pins. ``make top-ir`` stands in for it. It places a sink on every M6 to M7
+via of each partition, gives each an equal share of the partition's power
+from the partition's sign-off run, gives every top cell its power from the
+top's sign-off run, and feeds each rail at the grid stage's bump points. M8
+and M9 take M7's resistance, since the kit's LEF gives them none. With ten
+times the partition's power the check failed as it should (15.6% and 15.9%).
+
+Scan
 ----
 
-The block has 36 scan chains. Chains 0 to 31 run through the partitions
-(chain k of partition p is bit 4p+k), chains 32 to 34 through the top's
-``clk`` registers and chain 35 through its ``reg_clk`` registers. Every chain
-stays in one clock domain. ``scan_en`` high shifts; ``test_mode`` high
-bypasses the reset synchronizers so that the resets are controlled from the
-pins. In shift both clocks run at 100 MHz. ASAP7's scan flip-flops have only
-an inverted output, so a chain inverts the data once for each flip-flop.
+The block has 36 scan chains, each in one clock domain. ``scan_en`` high
+shifts, and ``test_mode`` high bypasses the reset synchronizers so that the
+resets are controlled from the pins. In shift both clocks run at 100 MHz
+(10 ns). ASAP7's scan flip-flops have only an inverted output, so a chain
+inverts the data once for each flip-flop, and an odd-length chain returns
+its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (bits of ``scan_in`` and ``scan_out``)
+     - Registers
+     - Shift clock
+   * - 0 to 31, chain k of partition p on bit 4p+k
+     - partitions
+     - ``clk``
+   * - 32 to 34
+     - top, ``clk`` domain
+     - ``clk``
+   * - 35
+     - top, ``reg_clk`` domain
+     - ``reg_clk``
+
+In revision 1 each partition chain holds 889 or 890 flip-flops, and the
+top's four chains hold from 214 to 2,026 each. The own scan-shift check read
+these lengths from the stitch logs of |partition run| and |top run| and
+shifted 2,058 cycles through every chain (own checks, latest run).
+
+Revision-2 test patterns must come from revision 2's netlist. The ECO adds
+the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
+ahead of ``u_entry.burst_pixel[0]``, so chains 0, 4, 8 and so on to 28 are
+one flip-flop longer, and every bit behind the new flip-flop is inverted
+once more. The ECO's gates also change what ``copy_x`` and
+``u_background.update`` capture. Patterns from revision 1 would shift
+misaligned and expect the wrong captured values in those chains.
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` may be asserted asynchronously. Hold ``rst_n``
-low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4
-``reg_clk`` cycles. After a core reset the block accepts samples only after
-an apply through the register port, and only from the next sweep that opens
-with pixel group 0.
+Both resets may be asserted asynchronously. Each passes a two-flop
+synchronizer in its own domain, and every other flip-flop resets
+synchronously (*Kilim-DPU interface*, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Resets
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the core, every partition and the core side of the apply handshake
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - the register port and the status synchronizers
+
+At power-up both resets must be asserted, and ``rst_n`` must be released no
+earlier than ``reg_rst_n``. If ``reg_rst_n`` is first sampled high on
+``reg_clk`` edge t, the port serves a request from edge t+2. If ``rst_n`` is
+first sampled high on ``clk`` edge t, the core answers an apply from edge
+t+260, once its background memory is cleared, and it drops bursts until it
+is ready and armed. A reset of one domain alone leaves the other running.
+
+The reset pins carry no input delay. In ``func`` the path from each pin to
+its synchronizer is bounded to one period of its clock (740.7 ps and
+10 ns), with no hold check. In ``scan_shift`` they take the 4 ns budget of
+every other port. In the own checks' latest run the reset check started the
+netlists from all X, held both resets at their minimum length in the
+power-up order, and read ``STATUS`` as 0x2, which is ``CONFIG_LOST`` alone.
+
+Revision 2
+----------
+
+Revision 2 changes the partition only. A sample whose ``smp_sat`` bit is set
+adds nothing to any bin, and the background update for it is held. In
+revision 1 ``smp_sat`` is ignored (*Kilim-DPU interface*, section
+Saturation flag). The change forces a flagged sample to zero in each lane's
+sample register, so that forwarding, write-back and emission need no change
+(*Design review*, case R2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - ``smp_sat``
+     - ignored
+     - flagged sample adds nothing, background update held
+   * - Partition netlist
+     - as synthesized
+     - ECO on the routed partition: an ``AND2x2`` at each of the 64
+       ``copy_x`` inputs, an ``AO22x2`` at each of the 32
+       ``u_background.update`` inputs, the flip-flop ``u_entry.burst_sat``
+       and buffers, 149 cells added and none moved (|eco run|), against a
+       limit of 250
+   * - Top netlist and layout, pins, outline, clock tree
+     - as built in |top run|
+     - the same, with the new partition GDS and views. The two DEFs have
+       1,974,720 components each, none added, removed or moved, and are the
+       same file by sha256 (own checks, ``make eco-top-same``)
+   * - Partition scan chain 0
+     - see `Scan`_
+     - one flip-flop longer, by the ECO's insertion (not measured by the
+       shift check)
+   * - Latency
+     - 11 cycles
+     - 11 cycles
+   * - Partition setup and hold at sign-off
+     - +26.9 ps and +12.5 ps (|partition run|)
+     - +12.9 ps and +12.5 ps (|eco run|)
+   * - Partition power, bench workload
+     - see `Power`_
+     - 179.9 mW (|eco run|)
+   * - Top's static drop, VDD and VSS, own check
+     - see `Power`_
+     - 1.56% and 1.59% (``make top-ir-rev2``)
+   * - Top's static drop, VDD and VSS, sign-off's model
+     - see `Power`_
+     - 10.31% and 13.31%, failing (first revision-2 top run, recorded with
+       |top run|)
+
+The figure of 140 ECO cells in the *Kilim-DPU specification*, section
+Revision 2, and in the *Revision-2 ECO*, section Figures, is that of the
+first ECO run (eco-01) on an earlier partition.
+
+What was run and what was not
+-----------------------------
+
+The partition passes its full sign-off in both revisions. The top passes
+every check of its full sign-off but the static drop, which sign-off judges
+by its model of the partitions, and the record row, so the block is not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision 1
+     - Revision 2
+   * - Partition, full sign-off
+     - passed, 29 checks, with the partition's own bench (|partition run|)
+     - passed, 31 checks (|eco run|), made before the partition's own bench
+       joined its configuration and not made again
+   * - Top, full sign-off
+     - 26 checks passed, ``ir`` failed by its partition model, ``record``
+       open (|top run|)
+     - 27 passed, ``ir`` failed by the same model, ``frozen`` refused to
+       compare the layout with itself and so the ECO goal had no figure,
+       ``record`` open (first revision-2 top run, recorded with |top run|)
+   * - Equivalence of the layout netlists with the RTL
+     - both levels (own checks)
+     - partition against the patched RTL (eco-01, eco-02)
+   * - Scan shift, reset from all X, flat timing of both levels
+     - passed (own checks)
+     - no run recorded
+   * - Top's static drop by the own check
+     - passed (own checks)
+     - passed (``make top-ir-rev2``)
+
+The following was not run or not checked:
+
+- No simulation with back-annotated delays was run. The own scan and reset
+  simulations are zero-delay.
+- The scan capture cycle and test-mode behaviour were not simulated.
+- The top's static drop was judged by the own check. Sign-off's ``ir``
+  fails at the top by its model of the partitions.
+- The partition's DRC was judged on sampled windows, 36 of 152 in each of
+  four draws, all clean (|partition run|). Antenna rules do not exist for
+  ASAP7.
+- Paths through the memories are timed on their typical view only, with
+  their delays derated by 10% in place of 5%.
+- The skew across the levels misses the project's own 30 ps bound.
+- The ``reg_clk`` tree of the released layout was not measured in the
+  recorded runs.
+- The equivalence check compares the functional mode only. Clock domain
+  crossings are checked by sign-off's ``crossings`` check, which passed in
+  |top run|.
+- Three partition mutants survive the benches (a valid bit's reset value, a
+  clock-gate enable and a memory read enable), each traced to a change that
+  no port shows (run record *Mutants that survive the bench*).
+- The sign-off records hold no row for the top in either revision, because
+  no full top run was made with ``--record``.
+
+.. Runs of the released layouts. A newer run replaces the name here, and
+   each figure of that run where it stands above.
+
+.. |top run| replace:: kilim_dpu-07
+.. |partition run| replace:: depth_partition-08
+.. |eco run| replace:: eco-03
