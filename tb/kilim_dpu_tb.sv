@@ -511,6 +511,278 @@ module kilim_dpu_tb;
     end
   endtask
 
+`ifdef KILIM_INTERNAL_CHECKS
+
+  // lane checks
+
+  // These reach inside dut, which the sign-off bench must not do and which
+  // the flat gate-level and mutated netlists would not resolve, so they are
+  // built only on the RTL with +define+KILIM_INTERNAL_CHECKS.
+  localparam int LANE_COUNT = 4;
+  localparam int HISTORY = 8;
+
+  logic [7:0] watch_rst;
+  logic [7:0] watch_side;
+  logic [7:0] watch_valid;
+  logic [7:0][1:0] watch_pos;
+  logic [7:0][8:0] watch_pixel;
+  logic [7:0] watch_drop;
+  logic [7:0][LANE_COUNT-1:0] watch_pipe_enable;
+  logic [7:0][LANE_COUNT-1:0] watch_sum_enable;
+  logic [7:0][LANE_COUNT-1:0][3:0] watch_read;
+  logic [7:0][LANE_COUNT-1:0][3:0][6:0] watch_read_address;
+  logic [7:0][LANE_COUNT-1:0][3:0] watch_write;
+  logic [7:0][LANE_COUNT-1:0][3:0][6:0] watch_write_address;
+
+`define KILIM_WATCH_PARTITION(P) \
+  assign watch_rst[P] = dut.u_partition``P.rst; \
+  assign watch_side[P] = dut.u_partition``P.side; \
+  assign watch_valid[P] = dut.u_partition``P.dl_valid; \
+  assign watch_pos[P] = dut.u_partition``P.dl_pos; \
+  assign watch_pixel[P] = dut.u_partition``P.dl_pixel; \
+  assign watch_drop[P] = dut.u_partition``P.dl_drop; \
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_watch``P \
+    assign watch_pipe_enable[P][lane] = dut.u_partition``P.g_lane[lane].u_lane.u_pipe_gate.enable; \
+    assign watch_sum_enable[P][lane] = dut.u_partition``P.g_lane[lane].u_lane.u_sum_gate.enable; \
+    for (genvar memory = 0; memory < 4; memory++) begin : g_memory \
+      assign watch_read[P][lane][memory] = \
+        dut.u_partition``P.g_lane[lane].u_lane.g_memory[memory].u_bin_ram.read_enable; \
+      assign watch_read_address[P][lane][memory] = \
+        dut.u_partition``P.g_lane[lane].u_lane.g_memory[memory].u_bin_ram.read_address; \
+      assign watch_write[P][lane][memory] = \
+        dut.u_partition``P.g_lane[lane].u_lane.g_memory[memory].u_bin_ram.write_enable; \
+      assign watch_write_address[P][lane][memory] = \
+        dut.u_partition``P.g_lane[lane].u_lane.g_memory[memory].u_bin_ram.write_address; \
+    end \
+  end
+
+  `KILIM_WATCH_PARTITION(0)
+  `KILIM_WATCH_PARTITION(1)
+  `KILIM_WATCH_PARTITION(2)
+  `KILIM_WATCH_PARTITION(3)
+  `KILIM_WATCH_PARTITION(4)
+  `KILIM_WATCH_PARTITION(5)
+  `KILIM_WATCH_PARTITION(6)
+  `KILIM_WATCH_PARTITION(7)
+
+`undef KILIM_WATCH_PARTITION
+
+  // Cycles of each partition's taken windows, index 0 the current cycle
+  logic [7:0][HISTORY-1:0] taken_valid;
+  logic [7:0][HISTORY-1:0][1:0] taken_pos;
+  logic [7:0][HISTORY-1:0][7:0] taken_pixel;
+  logic [7:0][HISTORY-1:0] taken_drop;
+  logic [7:0] reset_seen;
+  logic [7:0] unarmed;
+  int lane_faults [5];
+
+  initial begin
+    reset_seen = '0;
+    unarmed = '0;
+    taken_valid = '0;
+    foreach (lane_faults[kind]) lane_faults[kind] = 0;
+  end
+
+  // Report the first three faults of each kind, so that one kind that
+  // repeats every cycle cannot use up the error limit on its own.
+  function automatic void lane_fail(input int kind, input int partition, input int lane, input string message);
+    lane_faults[kind]++;
+    if (lane_faults[kind] <= 3)
+      fail($sformatf("partition %0d lane %0d: %s", partition, lane, message));
+  endfunction
+
+  // Find a taken window cycle from first to last cycles ago at the given
+  // position (any position for -1), of a pixel held by the given memory.
+  function automatic bit taken_at(input int partition, input int first, input int last, input int pos,
+                                  input bit undropped, input int memory, input logic [6:0] address,
+                                  input bit any_pixel);
+    for (int age = first; age <= last; age++) begin
+      if (!taken_valid[partition][age])
+        continue;
+      if (pos >= 0 && taken_pos[partition][age] != 2'(pos))
+        continue;
+      if (undropped && taken_drop[partition][age])
+        continue;
+      if (any_pixel)
+        return 1'b1;
+      if (taken_pixel[partition][age][7] == 1'(memory) && taken_pixel[partition][age][6:0] == address)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The window cycle sampled at the partition on edge t is in stage n
+  // (latency table) during cycle t + n - 2, so the lane's stages 5 to 8 take
+  // their edges at the end of cycles t + 2 to t + 5. The first frame's bins
+  // are read no later than stage 6, and a burst is written back from stage 8
+  // or 9 after its fourth frame.
+  always @(posedge clk) begin
+    for (int partition = 0; partition < 8; partition++) begin
+      taken_valid[partition][0] = watch_valid[partition] === 1'b1 &&
+                                  watch_pixel[partition][0] === watch_side[partition];
+      taken_pos[partition][0] = watch_pos[partition];
+      taken_pixel[partition][0] = watch_pixel[partition][8:1];
+      taken_drop[partition][0] = watch_drop[partition];
+
+      if (reset_seen[partition]) begin
+        for (int lane = 0; lane < LANE_COUNT; lane++) begin
+          if (watch_pipe_enable[partition][lane] !== 1'b0 && !taken_at(partition, 2, 4, -1, 1'b0, 0, '0, 1'b1))
+            lane_fail(0, partition, lane, $sformatf("u_pipe_gate enable %b while the copy, product and round stages are idle",
+                                                 watch_pipe_enable[partition][lane]));
+          if (watch_sum_enable[partition][lane] !== 1'b0 && !taken_at(partition, 5, 5, -1, 1'b0, 0, '0, 1'b1))
+            lane_fail(1, partition, lane, $sformatf("u_sum_gate enable %b while the accumulate stage is idle",
+                                                 watch_sum_enable[partition][lane]));
+          for (int memory = 0; memory < 4; memory++) begin
+            if (watch_read[partition][lane][memory] !== 1'b0 &&
+                !taken_at(partition, 2, 4, 0, 1'b0, memory, watch_read_address[partition][lane][memory], 1'b0))
+              lane_fail(2, partition, lane, $sformatf("memory %0d read at address %0d outside a first frame of a pixel it holds",
+                                                   memory, watch_read_address[partition][lane][memory]));
+            if (watch_write[partition][lane][memory] !== 1'b0 && unarmed[partition])
+              lane_fail(3, partition, lane, $sformatf("memory %0d written at address %0d after a reset, before any window",
+                                                   memory, watch_write_address[partition][lane][memory]));
+            else if (watch_write[partition][lane][memory] !== 1'b0 &&
+                     !taken_at(partition, 6, 7, 3, 1'b1, memory, watch_write_address[partition][lane][memory], 1'b0))
+              lane_fail(4, partition, lane, $sformatf("memory %0d written at address %0d outside the write-back of a pixel it holds",
+                                                   memory, watch_write_address[partition][lane][memory]));
+          end
+        end
+      end
+
+      // Arm each lane at its partition's first window after a reset
+      if (watch_rst[partition] === 1'b1) begin
+        reset_seen[partition] = 1'b1;
+        unarmed[partition] = 1'b1;
+      end else if (taken_valid[partition][0]) begin
+        unarmed[partition] = 1'b0;
+      end
+
+      taken_valid[partition] = taken_valid[partition] << 1;
+      taken_pos[partition] = taken_pos[partition] << 2;
+      taken_pixel[partition] = taken_pixel[partition] << 8;
+      taken_drop[partition] = taken_drop[partition] << 1;
+    end
+  end
+
+  // twiddle table checks
+
+  int quarter_wave [1025];
+  int table_group [3];
+  int fill_group_now;
+  int fill_writes;
+  int table_faults;
+
+  initial begin
+    for (int r = 0; r <= 1024; r++)
+      quarter_wave[r] = int'($floor(32767.0 * $sin(3.141592653589793 * r / 2048.0) + 0.5));
+    foreach (table_group[t]) table_group[t] = -1;
+    fill_group_now = 0;
+    fill_writes = 0;
+    table_faults = 0;
+  end
+
+  function automatic int sine_of(input int index);
+    int quadrant;
+    int offset;
+    quadrant = (index >> 10) & 3;
+    offset = index & 1023;
+    case (quadrant)
+      0: return quarter_wave[offset];
+      1: return quarter_wave[1024 - offset];
+      2: return -quarter_wave[offset];
+      default: return -quarter_wave[1024 - offset];
+    endcase
+  endfunction
+
+  function automatic int cosine_of(input int index);
+    return sine_of((index + 1024) % 4096);
+  endfunction
+
+  function automatic int index_of(input logic [31:0] theta);
+    return int'((({1'b0, theta} + 33'(1 << 19)) >> 20) % 4096);
+  endfunction
+
+  function automatic logic [31:0] expected_twiddle(input int frame, input int bin);
+    logic [31:0] c0;
+    logic [31:0] c1;
+    logic signed [95:0] c2;
+    logic signed [95:0] c3;
+    logic signed [95:0] n;
+    logic signed [95:0] sum;
+    logic [31:0] phase;
+    logic [31:0] theta;
+    logic [31:0] step;
+    int frames;
+    int window;
+    int index;
+    int real_part;
+    int imaginary_part;
+
+    c0 = dut.u_twiddle_engine.phase_c0;
+    c1 = dut.u_twiddle_engine.phase_c1;
+    c2 = 96'(signed'(dut.u_twiddle_engine.phase_c2));
+    c3 = 96'(signed'(dut.u_twiddle_engine.phase_c3));
+    frames = 4 * (int'(dut.u_twiddle_engine.last_group) + 1);
+    n = 96'(frame);
+    sum = 96'(c0) + 96'(c1) * n + ((c2 * n * n) >>> 12) + ((c3 * n * n * n) >>> 24);
+    phase = sum[31:0];
+    step = 32'((64'd1 << 32) / 64'(frames));
+    window = (32767 - cosine_of(index_of(32'(frame) * step))) >>> 1;
+    theta = 32'((64'(dut.u_twiddle_engine.bin_first) + 64'(bin)) * 64'(phase));
+    index = index_of(theta);
+    real_part = (window * cosine_of(index) + (1 << 14)) >>> 15;
+    imaginary_part = -((window * sine_of(index) + (1 << 14)) >>> 15);
+    return {16'(imaginary_part), 16'(real_part)};
+  endfunction
+
+  // Follow the group of each table write, and judge every table that a
+  // finished fill has written.
+  always @(posedge clk) begin
+    logic [31:0] expected;
+    logic [31:0] actual;
+    int group;
+
+    if (dut.u_twiddle_engine.reset === 1'b1 || dut.u_twiddle_engine.load === 1'b1) begin
+      foreach (table_group[t]) table_group[t] = -1;
+      fill_group_now = 0;
+      fill_writes = 0;
+    end else begin
+      if (dut.u_twiddle_engine.fill_start === 1'b1) begin
+        fill_group_now = int'(dut.u_twiddle_engine.fill_group);
+        fill_writes = 0;
+      end
+      if (dut.u_twiddle_engine.write_valid === 1'b1) begin
+        group = fill_group_now + fill_writes / 32;
+        fill_writes++;
+        if (int'(dut.u_twiddle_engine.write_table) != (group == 0 ? 0 : (group % 2 ? 1 : 2)))
+          fail($sformatf("twiddle of group %0d written to table %0d", group, dut.u_twiddle_engine.write_table));
+        table_group[dut.u_twiddle_engine.write_table] = group;
+      end
+      if (dut.u_twiddle_engine.fill_done === 1'b1) begin
+        for (int t = 0; t < 3; t++) begin
+          if (table_group[t] < 0)
+            continue;
+          for (int frame = 0; frame < 4; frame++) begin
+            for (int bin = 0; bin < 8; bin++) begin
+              expected = expected_twiddle(4 * table_group[t] + frame, bin);
+              actual = dut.u_twiddle_tables.tables[t][frame][32*bin +: 32];
+              if (actual !== expected) begin
+                table_faults++;
+                if (table_faults <= 10)
+                  fail($sformatf("twiddle table %0d frame %0d bin %0d: expected re %0d im %0d, got re %0d im %0d",
+                                 t, 4 * table_group[t] + frame, bin, $signed(expected[15:0]),
+                                 $signed(expected[31:16]), $signed(actual[15:0]), $signed(actual[31:16])));
+              end
+            end
+          end
+        end
+        $display("[%0t ps] %s: twiddle tables checked after a fill, groups %0d %0d %0d", $time, test_name,
+                 table_group[0], table_group[1], table_group[2]);
+      end
+    end
+  end
+
+`endif
+
   // load case files
 
   function automatic bit load_cases();
