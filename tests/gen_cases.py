@@ -833,6 +833,25 @@ def resets(run):
     run.play(segment)
     run.status()
 
+    # Cut the table fill at three places. A cut inside a multiply leaves the
+    # engine's shared multiplier with a part-shifted operand, and the next
+    # fill must not depend on it.
+    run.say("core reset while the engine fills the tables")
+    run.random_config(8)
+    for cut in (300, 433, 566):
+        run.apply()
+        segment = run.segment()
+        segment.idle(cut)
+        segment.reset(16)
+        segment.idle(8)
+        run.play(segment, tail=0)
+        run.recover()
+        run.status()
+        segment = run.segment()
+        run.sweep(segment, 2, pixel_order=subset(rng, 20))
+        run.play(segment)
+    run.status()
+
 
 def handshake(run):
     start(run)
