@@ -47,5 +47,12 @@ if {$corner eq "SS"} {
     write_block_abstract $build_dir/views/$design.lef
     # Give each signal pin the block's own wire that overlaps it, which the abstract lists as an obstruction
     puts [exec python3 scripts/absorb_pin_shapes.py $build_dir/views/$design.lef]
+
+    # Cut the M6 supply straps into pieces of the top's M7 pitch
+    # The top's drop analysis takes a block's current at the centre of each of its supply pin shapes, so full-length
+    # straps would put the whole current in the middle of the partition. The cuts fall 0.9 um into each 5.4 um
+    # period, where no M7 strap of the top crosses in either column (they lie 2.46 to 4.76 um in); the top's grid
+    # stage checks this.
+    puts [exec python3 scripts/split_supply_pins.py $build_dir/views/$design.lef --layer M6 --pitch 5.4 --phase 0.9]
     puts "flow: wrote $build_dir/views/$design.lef"
 }

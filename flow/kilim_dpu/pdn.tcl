@@ -43,6 +43,68 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Check that no M7 strap lands on a cut between two pieces of a partition's supply straps
+# The abstract gives each M6 supply strap as pieces, and a strap across a cut would get its vias split in two.
+set crossings 0
+set split 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "depth_partition"} {
+        continue
+    }
+    set bounds [[$inst getBBox] getBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+        error "pdn: [$inst getName] is placed $orient, and the cut check takes only upright and flipped-south partitions"
+    }
+    set starts {}
+    set ends {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                lappend starts [expr {[$bounds xMin] + [$box xMin]}]
+                lappend ends [expr {[$bounds xMin] + [$box xMax]}]
+            }
+        }
+    }
+    set cuts {}
+    foreach edge [lsort -unique -integer $starts] {
+        if {$edge in $ends} {
+            lappend cuts $edge
+        }
+    }
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                    continue
+                }
+                if {[$box xMax] <= [$bounds xMin] || [$box xMin] >= [$bounds xMax]
+                    || [$box yMax] <= [$bounds yMin] || [$box yMin] >= [$bounds yMax]} {
+                    continue
+                }
+                incr crossings
+                foreach cut $cuts {
+                    if {$cut >= [$box xMin] && $cut <= [$box xMax]} {
+                        incr split
+                        puts "flow: M7 strap of $net at x [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] um crosses a supply pin cut of [$inst getName]"
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+if {$split} {
+    error "pdn: $split of $crossings M7 straps over the partitions cross a cut in their supply pins"
+}
+puts "flow: $crossings M7 straps over the partitions, none on one of [llength $cuts] cuts in their supply pins"
+
 # Write the bump feed points
 # Bumps stand on a 20 um array, VDD and VSS alternating like a checkerboard.
 # Each feeds its net at three points on every M9 strap of that net under its
