@@ -87,3 +87,155 @@ proc repair_reset_hold {margin} {
     repair_timing -hold -hold_margin $margin
     read_flow_constraints
 }
+
+# Mean clock arrival at the top's own registers and at the partitions' registers
+proc clock_means {internal_latency} {
+    set top {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![string match u_partition* [get_full_name $pin]]} {
+            lappend top [get_property $pin arrival_max_rise]
+        }
+    }
+    set partitions {}
+    foreach pin [get_pins -of_objects [get_cells u_partition*] -filter "name == clk"] {
+        lappend partitions [expr {[get_property $pin arrival_max_rise] + $internal_latency}]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] \
+        [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]]
+}
+
+# Balance the partitions' registers against the top's on the extracted routes
+# The tree is built on estimated wires, and once routed the top's register tree comes out about 15 ps faster
+# against the column trunks than the estimate had it. When the partitions' registers lie later than the target, the
+# trunk buffers move up to the input net of the buffer that drives them, which takes that buffer's delay off the
+# partitions' path. The move is made only where the predicted offset comes closer to the target, and the proc
+# returns 1 if it was. The moved nets lose their wires, so that the next incremental route draws them again.
+proc balance_partition_clock {internal_latency target} {
+    set block [ord::get_db_block]
+    lassign [clock_means $internal_latency] top_mean partition_mean
+    set offset [expr {$partition_mean - $top_mean}]
+    puts [format "flow: clock balance partitions' registers %+.1f ps against the top's mean, target %+.1f ps" \
+        $offset $target]
+
+    set trunks {}
+    foreach inst [$block getInsts] {
+        if {[string match clk_trunk_* [$inst getName]]} {
+            lappend trunks $inst
+        }
+    }
+    if {[llength $trunks] != 2} {
+        error "clock balance: expected two trunk buffers, found [llength $trunks]"
+    }
+    set trunk_net [[[lindex $trunks 0] findITerm A] getNet]
+    foreach trunk $trunks {
+        if {[[$trunk findITerm A] getNet] ne $trunk_net} {
+            error "clock balance: the trunk buffers do not share an input net"
+        }
+    }
+    set driver [$trunk_net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "clock balance: [$trunk_net getName] has no driver"
+    }
+    set driver_inst [$driver getInst]
+    set upper_net [[$driver_inst findITerm A] getNet]
+    set stage_delay [expr {[get_property [get_pins [$driver_inst getName]/Y] arrival_max_rise] \
+        - [get_property [get_pins [$driver_inst getName]/A] arrival_max_rise]}]
+    set predicted [expr {$offset - $stage_delay}]
+    puts [format "flow: clock balance moving the trunks above %s (%.1f ps) would give %+.1f ps" \
+        [$driver_inst getName] $stage_delay $predicted]
+    if {abs($predicted - $target) >= abs($offset - $target)} {
+        puts "flow: clock balance left the tree as it is"
+        return 0
+    }
+
+    foreach trunk $trunks {
+        $trunk setDoNotTouch 0
+        set input [$trunk findITerm A]
+        $input disconnect
+        $input connect $upper_net
+        $trunk setDoNotTouch 1
+    }
+    foreach net [list $trunk_net $upper_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts [format "flow: clock balance moved the trunk buffers from %s to %s" [$trunk_net getName] [$upper_net getName]]
+    return 1
+}
+
+# Size the trunk and channel buffers for the partitions' clock offset
+# Sizing keeps every net as it is, so the extracted parasitics stay valid and the offset of each pair of sizes is
+# timed exactly. The pair nearest the target wins, among those that keep the slew at the partitions' clock pins
+# within max_slew, and the larger cells win a tie. The nets of the buffers lose their wires, so that the next
+# incremental route draws them again.
+proc size_partition_clock {internal_latency target max_slew} {
+    set block [ord::get_db_block]
+    set trunks {}
+    set channels {}
+    foreach inst [$block getInsts] {
+        if {[string match clk_trunk_* [$inst getName]]} {
+            lappend trunks $inst
+        } elseif {[string match clk_channel_* [$inst getName]]} {
+            lappend channels $inst
+        }
+    }
+    if {[llength $trunks] != 2 || [llength $channels] != 4} {
+        error "clock sizing: expected two trunk and four channel buffers"
+    }
+    foreach inst [concat $trunks $channels] {
+        $inst setDoNotTouch 0
+    }
+    set trunk_start [[[lindex $trunks 0] getMaster] getName]
+    set channel_start [[[lindex $channels 0] getMaster] getName]
+    set partition_pins [get_pins -of_objects [get_cells u_partition*] -filter "name == clk"]
+
+    set best {}
+    foreach trunk_size {BUFx16f BUFx12f BUFx10 BUFx8} {
+        foreach channel_size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
+            foreach inst $trunks {
+                replace_cell [get_cells [$inst getName]] ${trunk_size}_ASAP7_75t_L
+            }
+            foreach inst $channels {
+                replace_cell [get_cells [$inst getName]] ${channel_size}_ASAP7_75t_L
+            }
+            lassign [clock_means $internal_latency] top_mean partition_mean
+            set offset [expr {$partition_mean - $top_mean}]
+            set slew 0.0
+            foreach pin $partition_pins {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            puts [format "flow: clock sizing trunks %s channels %s: partitions' registers %+.1f ps, pin slew %.1f ps" \
+                $trunk_size $channel_size $offset $slew]
+            if {$slew <= $max_slew && ($best eq "" || abs($offset - $target) < [lindex $best 0] - 0.5)} {
+                set best [list [expr {abs($offset - $target)}] $trunk_size $channel_size $offset]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock sizing: no pair of sizes keeps the partitions' clock slew within $max_slew ps"
+    }
+    lassign $best distance trunk_size channel_size offset
+    foreach inst $trunks {
+        replace_cell [get_cells [$inst getName]] ${trunk_size}_ASAP7_75t_L
+    }
+    foreach inst $channels {
+        replace_cell [get_cells [$inst getName]] ${channel_size}_ASAP7_75t_L
+    }
+    set nets {}
+    foreach inst [concat $trunks $channels] {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts [format "flow: clock sizing chose trunks %s and channels %s (from %s and %s): partitions' registers %+.1f ps" \
+        $trunk_size $channel_size $trunk_start $channel_start $offset]
+}
