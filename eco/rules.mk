@@ -122,7 +122,25 @@ $(ECO_TOP_DIR)/reports/final_rev2.rpt: $(ECO_TOP_DIR)/final.odb $(ECO_VIEWS)/$(P
 	@echo "layout: $(TOP) timing with the revision-2 views"
 	@$(call layout,eco/top_timing.tcl,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/logs/timing.log)
 
-eco-top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/reports/final_rev2.rpt
+# Netlist of the revision-1 top with every cell, fill and taps too, which the revision-2 top's frozen check starts from
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/handoff/write_netlist.tcl
+	@echo "layout: netlist of $(TOP_DIR)/final.odb"
+	@NETLIST_OUT=$@ NETLIST_PHYSICAL=1 $(call layout,flow/handoff/write_netlist.tcl,$(TOP_DIR),$(TOP_DIR)/logs/final_netlist.log)
+
+eco-top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/reports/final_rev2.rpt $(TOP_DIR)/final.v
+
+# Abstract and timing views of the revision-2 top, with the revision-2 partition's timing, one corner a session
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_DIR)/views/$(TOP).lef
+
+$(ECO_TOP_DIR)/views/$(TOP).lef: export PARTITION_VIEWS = $(ECO_VIEWS)
+$(ECO_TOP_DIR)/views/$(TOP).lef: $(ECO_TOP_DIR)/final.odb $(ECO_VIEWS)/$(PART).lef $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(TOP_SETUP) $(TOP_SDC_FILES)
+	@mkdir -p $(ECO_TOP_DIR)/views $(ECO_TOP_DIR)/logs
+	@for corner in SS TT FF; do \
+		echo "layout: revision-2 top views at $$corner"; \
+		export VIEW_CORNER=$$corner; \
+		$(call layout,$(TOP_FLOW)/views.tcl,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/logs/views_$$corner.log) || exit 1; \
+	done
 
 # Sign-off of both levels, the partition first
 eco-signoff: eco-partition eco-top
@@ -130,7 +148,8 @@ eco-signoff: eco-partition eco-top
 	signoff run signoff/$(TOP)_rev2.toml -j $(ECO_THREADS) --out build/signoff/$(TOP)_rev2
 
 # The ECO leaves the top's layout as revision 1 made it
-# Sign-off's frozen check refuses a final layout equal to its start, so this comparison stands in for it at the top.
+# Sign-off's frozen check compares the revision-2 top with the revision-1 netlist, so this comparison of the two DEFs
+# adds placement, wires and pins.
 .PHONY: eco-top-same
 eco-top-same: $(ECO_TOP_DIR)/final.gds
 	@python3 scripts/same_layout.py $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def
