@@ -96,8 +96,8 @@ $(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(PART_DIR)/logs/gds.log
 
 # Abstract and timing views of the final layout, one corner a session
-$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(PART_SETUP) $(PART_SDC_FILES) FORCE
-	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
+$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py $(PART_SETUP) $(PART_SDC_FILES) FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 	@mkdir -p $(PART_DIR)/views $(PART_DIR)/logs
@@ -152,13 +152,14 @@ include flow/kilim_dpu/rules.mk
 # Tests and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: model-test bench signoff-front signoff-front-partition signoff-front-top ci
+.PHONY: model-test bench signoff-front signoff-front-partition signoff-front-top signoff-front-rev2 ci
 
 # Check the reference model against hand-worked cases
 model-test:
 	python3 tests/test_model.py
 	python3 tests/test_pending.py
 	python3 tests/test_absorb_pin_shapes.py
+	python3 tests/test_split_supply_pins.py
 
 # Run every bench run on the RTL
 bench:
@@ -167,17 +168,22 @@ bench:
 # Lock, design and bench checks of the sign-off command at both levels
 # The top's design holds the partition's RTL too, so its mutants and coverage count every module. The top's
 # configuration includes the supply points that its power grid stage writes, so that stage runs first.
-signoff-front: signoff-front-partition signoff-front-top
+signoff-front: signoff-front-partition signoff-front-top signoff-front-rev2
 
 signoff-front-partition:
-	signoff run signoff/$(PART).toml --only lock,design,bench --out build/signoff/front/$(PART)
+	signoff run signoff/$(PART).toml --only lock,design,bench,mutants,coverage --out build/signoff/front/$(PART)
 
 signoff-front-top: $(TOP_DIR)/3_pdn.odb
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/front/$(TOP)
 
+# Revision 2's benches run on the patched copy of the RTL
+signoff-front-rev2: eco-rtl $(TOP_DIR)/3_pdn.odb
+	signoff run signoff/$(PART)_rev2.toml --only lock,design,bench --out build/signoff/front/$(PART)_rev2
+	signoff run signoff/$(TOP)_rev2.toml --only lock,design,bench --out build/signoff/front/$(TOP)_rev2
+
 # The bench comes first, then each level through detailed routing and GDS with its own checks.
 ci: model-test signoff-front-partition partition-final partition-check partition-early \
-	top-place top-check top-early signoff-front-top top-final own-checks
+	top-place top-check top-early signoff-front-top signoff-front-rev2 top-final own-checks
 	@echo "ci: done"
 
 # ---------------------------------------------------------------------------
@@ -335,26 +341,28 @@ define handoff_level
 endef
 
 # Both revisions at both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
-# Revision 2 changes only the partition; its top is the revision-1 top with the new partition GDS and views.
+# Revision 2 changes only the partition. Its top is the revision-1 top's layout with the new partition GDS, and its
+# timing views are written again with the revision-2 partition's views.
 HANDOFF_DIR := build/handoff
-handoff: partition-views top-views eco-partition eco-top
+
+# The listing of the views names the sign-off runs that judged them, from this checkout or from the release run's
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+handoff: partition-views top-views eco-partition eco-top eco-top-views
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART))
 	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP))
 	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART))
-	@mkdir -p $(HANDOFF_DIR)/rev2/$(TOP)
-	@cp $(ECO_TOP_DIR)/final.gds $(HANDOFF_DIR)/rev2/$(TOP)/$(TOP).gds
-	@cd $(HANDOFF_DIR)/rev1/$(TOP) && cp $(TOP).spef $(TOP).lef $(TOP).v $(TOP)*.sdc ../../rev2/$(TOP)/
-	@echo "handoff: $(HANDOFF_DIR)/rev2/$(TOP) (the top's own views are those of revision 1)"
-	@find $(HANDOFF_DIR) -type f | sort
+	$(call handoff_level,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev2/$(TOP))
+	@python3 scripts/handoff_listing.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_DIR)/views.rst
 
 # Rebuild every level to GDS, the ECO included, and run the sign-off command and the own checks
-# The command runs once a level, one at a time, the partition before the top. Every run goes on past a failure, and
-# the target fails at the end if any did.
+# The command runs once a level, one at a time, the partition before the top, and records each run's figures in
+# runs/signoff.csv, which a release commits. Every run goes on past a failure, and the target fails at the end if any
+# did.
 signoff: partition-final partition-views top-final eco-partition eco-top
 	@status=0; \
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
-		signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$config || status=1; \
+		signoff run signoff/$$config.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks targets-ir top-ir-rev2 || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
