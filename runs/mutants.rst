@@ -23,16 +23,29 @@ compared.
      - reset value of ``product_valid`` inverted (lane 3)
      - not seen at the ports: ``bin_output`` takes its valid from lane 0
        only, and the one extra write lands in a bin that the next sweep
-       starts from zero
+       starts from zero. Killed in every run by the internal checks (see
+       below) at the first reset, and by the write check wherever the reset
+       follows traffic (apply, handshake and reset runs):
+       ``BENCH FAIL at 3000 ps: partition 0 lane 3: u_pipe_gate enable 1
+       while the copy, product and round stages are idle`` and
+       ``BENCH FAIL at 5848000 ps: partition 0 lane 3: memory 1 written at
+       address 68 after a reset, before any window``
    * - 28 (partition)
      - ``copy_valid`` inverted in a clock-gate enable (lane 2)
      - not seen at the ports: the gate closes wrongly only after a
        one-cycle burst, which the top never sends; otherwise the stages stay
-       clocked while idle, which costs power only
+       clocked while idle, which costs power only. Killed in every run by
+       the internal checks:
+       ``BENCH FAIL at 3000 ps: partition 0 lane 2: u_pipe_gate enable 1
+       while the copy, product and round stages are idle``
    * - 93 (partition)
      - a memory's read enable ignores the pixel's top bit (lane 3)
      - not seen at the ports: the extra reads are never used, because every
-       use of a memory's output follows a read of that memory
+       use of a memory's output follows a read of that memory. Killed by the
+       internal checks in 7 of the 10 runs (the handshake, saturation and
+       seed-2 random runs send no burst that reads memory 2 of lane 3):
+       ``BENCH FAIL at 3053000 ps: partition 4 lane 3: memory 2 read at
+       address 0 outside a first frame of a pixel it holds``
    * - 98 and 99 (partition)
      - reset values of ``fw_clear`` and ``fw_valid`` inverted
      - not seen at the top's ports: the clear starts a cycle early and ends
@@ -48,14 +61,142 @@ compared.
        3, and ``written_pixel`` loaded one cycle early (``if (finish)``
        inverted; numbered 109 in the earlier top run, the same change)
      - not seen at the ports, for the reasons above; 110 holds the same
-       burst's pixel one cycle earlier
+       burst's pixel one cycle earlier. The internal checks kill 103 in 8 of
+       the 10 runs (``BENCH FAIL at 3054000 ps: partition 4 lane 2: memory 1
+       read at address 0 outside a first frame of a pixel it holds``), and
+       leave 94 and 110, whose registers they do not watch
    * - 101 (top run)
      - ``mul_partial_valid`` stuck at 1 in the twiddle engine
-     - not traced in simulation. Read from the RTL: where the stuck valid
-       enables the accumulator, the extra updates add partial products of a
-       fully shifted operand (zero) before the first step and shift the
-       sum only after ``mul_done``, when the product has been taken, so no
-       table entry should change; this is a reading, not a check
+     - survives the table check after every fill in every run, and is
+       equivalent at the tables and the ports (see below)
+
+Internal checks
+---------------
+
+Mutants 7, 28 and 93 change nothing at the ports, so the testbench holds
+checks that watch every lane of every partition and the twiddle tables
+directly. They reach inside ``dut``, which the sign-off testbench must not
+do and which the flat gate-level and mutated netlists would not resolve, so
+they are built only when ``KILIM_INTERNAL_CHECKS`` is defined. Neither
+``tests/run_bench.sh`` nor the sign-off command defines it. To run them, you
+build the bench with the script's Verilator command and add
+``+define+KILIM_INTERNAL_CHECKS`` (Poppy takes ``-D KILIM_INTERNAL_CHECKS``).
+
+A window cycle sampled at the partition's ``dl_*`` pins on edge t, with
+``dl_pixel[0]`` equal to ``side``, is in stage n of the latency table during
+cycle t + n - 2. The checks hold the last eight such cycles of each
+partition and judge each lane as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Allowed only
+   * - ``u_pipe_gate`` enable
+     - in cycles t + 2 to t + 4, the edges into stages 5 to 7
+   * - ``u_sum_gate`` enable
+     - in cycle t + 5, the edge into stage 8
+   * - bin memory read at macro m, address a
+     - in cycles t + 2 to t + 4 after a first frame (k = 0) of a local pixel
+       p with p[7] = m[0] and p[6:0] = a
+   * - bin memory write at macro m, address a
+     - in cycles t + 6 and t + 7 after a fourth frame (k = 3) without
+       ``dl_drop`` of such a pixel
+   * - any bin memory write
+     - after the partition has taken a window since its last reset
+   * - twiddle tables
+     - after each ``fill_done``, every table written since the last load or
+       core reset equals the formula of *Kilim-DPU interface*, section
+       Twiddles, for the engine's loaded configuration
+
+Each kind of lane fault is reported three times at most, so that a gate
+that stays open cannot fill the error limit before a write fault shows.
+
+Every run passes with the checks on the unmodified RTL, on revision 1 and
+on the revision-2 RTL that the ECO patch gives, in Verilator. The workload
+and reset runs also pass in Poppy's four-state simulation, where mutants 7
+and 93 fail as in Verilator.
+
+Mutant 101
+----------
+
+The mutant lets the accumulator take ``mul_partial`` in the cycle before a
+multiply's first step. That partial product is the previous ``mul_a`` times
+the lowest digit of the previous ``mul_b``, which is zero after every
+finished multiply, because every b operand fits its step count. It is
+nonzero only after a multiply that a core reset or an apply cut, or from a
+random start, and the first multiply after a load is always the square of
+frame 0. The wrong square changes frame 0's phase only, and frame 0's
+twiddles are zero in every configuration, because the Hann window is
+w(0) = (32767 - COS(0)) >> 1 = 0.
+
+To trace this, the reset run now cuts the table fill three times with a
+core reset and then compares a full sweep. Two of the three cuts leave a
+nonzero operand in ``mul_b``. After the second one the mutant's frame-0 square was
+0xffa44d against 0 on the RTL, and still every table check passed. The
+mutant is therefore equivalent at the tables and at the ports, and only a
+check of the engine's internal registers, which the specification does not
+define, could judge it.
+
+Sign-off runs
+-------------
+
+Both runs used ``--only lock,design,bench,mutants -j 4``, with the bench
+as committed. The internal checks are not built there, so the lists are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Output folder
+     - Survivors
+     - Set aside by the sign-off's rule
+   * - ``depth_partition``
+     - ``build/signoff/bench-mutants-partition``
+     - 7, 28, 93 (all 93.3%, control 85.0%)
+     - 3, a background memory address bit
+   * - ``kilim_dpu``
+     - ``build/signoff/bench-mutants-top``
+     - 94, 101, 103, 110
+     - 28 and 91, a ``u_pipe_gate`` enable stuck at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Sign-off before
+     - Sign-off now
+     - Internal build now
+   * - 7
+     - survived
+     - survives
+     - killed, 10 of 10 runs
+   * - 28
+     - survived
+     - survives
+     - killed, 10 of 10 runs
+   * - 93
+     - survived
+     - survives
+     - killed, 7 of 10 runs
+   * - 101
+     - survived
+     - survives
+     - survives, equivalent
+   * - 103
+     - survived
+     - survives
+     - killed, 8 of 10 runs
+
+The top's mutants 28 and 91 are of the kind that the gate check judges, but
+they were not applied by hand. The second half of mutant 28, a gate that closes after a one-cycle burst,
+stays unchecked because no legal input reaches it. The read and write
+windows are exact to the present pipeline, so a retimed lane needs them
+moved with it.
+
+Earlier runs
+------------
 
 The partition's list is the same in its sign-off runs of depth_partition-07
 and depth_partition-08; with the partition's own bench, a run with
