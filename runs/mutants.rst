@@ -190,10 +190,10 @@ unchanged.
      - killed, 8 of 10 runs
 
 The top's mutants 28 and 91 are of the kind that the gate check judges, but
-they were not applied by hand. The second half of mutant 28, a gate that closes after a one-cycle burst,
-stays unchecked because no legal input reaches it. The read and write
-windows are exact to the present pipeline, so a retimed lane needs them
-moved with it.
+they were not applied by hand. The second half of partition mutant 28, a
+gate that closes after a one-cycle burst, stays unchecked because no legal
+input reaches it. The read and write windows are exact to the present
+pipeline, so a retimed lane needs them moved with it.
 
 Earlier runs
 ------------
