@@ -301,7 +301,7 @@ top-ir:
 top-ir-rev2:
 	$(call top_ir,top-ir-rev2,build/eco/$(TOP)/final.odb,$(SIGNOFF_OUT)/$(TOP)_rev2,$(SIGNOFF_OUT)/$(PART)_rev2,$(CHECK_DIR)/top_ir_rev2)
 
-own-checks: equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
+own-checks: bench equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
 
 # Revision 2
 include eco/rules.mk
