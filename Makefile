@@ -161,9 +161,10 @@ model-test:
 	python3 tests/test_absorb_pin_shapes.py
 	python3 tests/test_split_supply_pins.py
 
-# Run every bench run on the RTL
+# Run every bench run on the RTL of both revisions
 bench:
 	tests/run_bench.sh
+	tests/run_bench.sh --rev 2
 
 # Lock, design and bench checks of the sign-off command at both levels
 # The top's design holds the partition's RTL too, so its mutants and coverage count every module. The top's
