@@ -153,6 +153,14 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 530.9 x 331.8 um
+   * - kilim_dpu-08
+     - full sign-off at ``42dc576``, 29 checks passed, record open until the release run records it
+     - +89.4
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 530.9 x 331.8 um
    * - eco-03
      - revision-2 ECO on depth_partition-08, full sign-off passed
      - +12.9
