@@ -60,8 +60,7 @@ revision-2 netlist.
 Running it
 ----------
 
-The rules are in ``eco/rules.mk``. Until the Makefile includes it, call it as
-``make -f Makefile -f eco/rules.mk TARGET``.
+The rules are in ``eco/rules.mk``, which the Makefile includes.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +77,12 @@ The rules are in ``eco/rules.mk``. Until the Makefile includes it, call it as
    * - ``eco-equiv``
      - proof of ``final.v`` against the patched RTL
    * - ``eco-top``
-     - the top's GDS merged with the new partition GDS, and the top timed
-       with the new views
+     - the top's GDS merged with the new partition GDS, the top timed with
+       the new views, and the revision-1 top's final netlist that the
+       revision-2 top's frozen check starts from
+   * - ``eco-top-views``
+     - the revision-2 top's abstract and timing views, written with the new
+       partition views
    * - ``eco-signoff``
      - both sign-off runs, the partition first
 
