@@ -36,7 +36,9 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - Revision 2 forces a flagged sample to zero in each lane's local sample
        register and holds its background update, so every product of it is
        zero and forwarding, write-back and emission need no change.
-     - ``sat`` with ``+rev=2`` on the revision-2 RTL; the ECO sign-off (not run yet)
+     - ``sat`` with ``+rev=2`` on the revision-2 RTL; the revision-2
+       partition's sign-off of release 1.0 (passed, 149 cells added, none
+       moved)
    * - R3
      - One pixel twice in a row across a frame-group boundary: the second
        burst reads the background average before the first burst's

@@ -406,4 +406,4 @@ AO22 gate at each of the 32 update-register inputs, and one flip-flop,
 ``u_entry.burst_sat``, which synthesis had removed from revision 1 because
 nothing read it. The flip-flop sits on an existing clock leaf and in scan
 chain 0, so scan patterns of revision 2 must come from its own netlist. With
-buffers the ECO adds 140 cells and moves none, against the limit of 250.
+buffers the ECO adds 149 cells and moves none, against the limit of 250.

@@ -108,8 +108,8 @@ Figures
 -------
 
 Setup is at the slow corner and hold at both corners. The flow figures come
-from the ECO session's own extraction, the sign-off figures from
-``build/signoff/depth_partition_rev2``.
+from the ECO session's own extraction, the sign-off figures from the
+sign-off runs of release 1.0 (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -119,23 +119,24 @@ from the ECO session's own extraction, the sign-off figures from
      - Revision 2
    * - Cells added, removed, resized, moved
      -
-     - 140, 0, 0, 0 (97 patch gates, 1 flip-flop, 42 buffers)
+     - 149, 0, 0, 0 (96 patch gates and one flip-flop, the rest from the
+       design and timing repairs)
    * - Nets rerouted
      -
-     - 241 by the ECO, 310 with changed wiring at sign-off
+     - 256 by the ECO, 306 with changed wiring at sign-off
    * - Setup WNS, flow and sign-off
-     - +24.3 ps, +29.2 ps
-     - +9.7 ps, +13.6 ps
+     - +15.7 ps, +26.9 ps
+     - +9.3 ps, +12.9 ps
    * - Hold WNS at SS and FF, sign-off
-     - +30.7 ps, +13.2 ps
-     - +31.0 ps, +13.2 ps
+     - +25.0 ps, +12.5 ps
+     - +25.8 ps, +12.5 ps
    * - Router DRC, sign-off DRC
      - 0, 0
      - 0, 0
    * - Equivalence with the patched RTL
      -
-     - proved (exit 0)
+     - proved (exit 0, ``make eco-equiv`` in the release run)
 
 The selects add one gate to the subtractor and adder paths. Setup at the
-slow corner was +1.8 ps after the first route, and the repair of those paths
-added 33 buffers. The worst path now ends at ``u_background.update[29]``.
+slow corner was -3.2 ps after the first route, and the repair of those paths
+added 40 cells.
