@@ -10,8 +10,8 @@ behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
 structure in the *Kilim-DPU specification*.
 
 Figures measured on a layout name the run that made them. The released
-layouts are those of |top run| (top level), |partition run| (partition,
-revision 1) and |eco run| (partition, revision 2).
+layouts are those judged by the sign-off runs of release 1.0: |top run|,
+|partition run|, |eco run| and |eco top run|.
 
 Outline and pins
 ----------------
@@ -113,13 +113,22 @@ setup slack of +89.4 ps at the slow corner and a worst hold slack of
 Clock
 -----
 
-``clk`` enters at the north edge over the channel between the columns. The
-top's register tree hangs one trunk for each column from its root. The
-trunk buffer in the middle channel drives a buffer in each of the two
-channels that hold the partitions' clock pins, and each of these drives the
-two partitions facing it. Each partition builds its own tree from its pin,
-and ``reg_clk`` has a small tree of its own. The tree builder is bounded to
-30 ps of skew at both levels (|top run|).
+``clk`` enters at the north edge over the channel between the columns and
+drives one root buffer. The root buffer drives the leaf buffer of the top's
+register tree and one trunk buffer for each column of partitions. The trunk
+buffer in the middle channel drives a buffer in each of the two channels
+that hold the partitions' clock pins, and each of these drives the two
+partitions facing it. Each partition builds its own tree from its pin, and
+``reg_clk`` has a small tree of its own. The tree builder is bounded to
+30 ps of skew at both levels.
+
+The trunks are balanced against the top's registers once the top is routed
+and extracted, because the register tree comes out about 15 ps faster
+against the trunks than the tree builder's estimate. The route stage moves
+the trunk buffers from below the leaf buffer to the root buffer's output,
+and then sizes the trunk and channel buffers by timing on the extracted
+routes, so that the partitions' registers lie about 5 ps after the top's
+mean (run record kilim_dpu-08).
 
 The figures below are at the slow corner.
 
@@ -130,26 +139,26 @@ The figures below are at the slow corner.
      - Value
      - Source
    * - Insertion delay from the ``clk`` pin to the top's 6,076 registers
-     - 330.5 ps least, 340.9 ps mean, 359.0 ps most
+     - 363.8 ps least, 374.5 ps mean, 392.2 ps most
      - |top run|, final stage
    * - Spread of the top's registers
      - 28.4 ps
      - |top run|, final stage
    * - ``clk`` pin to the partitions' clock pins
-     - 177.7 ps (``u_partition0``), 176.4 ps (``u_partition4``)
+     - 193.2 to 194.5 ps
      - |top run|, final stage
    * - Partition's own insertion delay, from its timing view
      - 185.6 ps
      - *Kilim-DPU specification*, section Clock structure
    * - ``clk`` pin to the partitions' registers
-     - about 363.3 ps and 362.0 ps, 22.3 ps and 21.1 ps after the top's mean
+     - about 378.8 to 380.1 ps, 4.3 to 5.6 ps after the top's mean
      - |top run|, final stage
    * - Skew across both levels, earliest to latest ``clk`` register
-     - 43.5 ps, against the project's own bound of 30 ps
-     - own checks, latest run
-   * - ``reg_clk`` insertion delay and skew
-     - not measured in the recorded runs of this layout
-     -
+     - 28.4 ps, against the project's own bound of 30 ps
+     - own checks of the release run
+   * - Insertion delay from the ``reg_clk`` pin to its 214 registers
+     - 135.4 ps least, 140.4 ps mean, 142.6 ps most (spread 7.2 ps)
+     - |top run|, final stage
 
 The port budgets count from the mean arrival at the top's registers, not from
 the ``clk`` pin. To use them as they stand, your tree must deliver ``clk`` to
@@ -158,11 +167,9 @@ clock at the neighbours' registers, the column buffer to the west and the
 depth-frame writer to the east. Any difference from that comes out of the
 budgets.
 
-The skew across the levels misses the project's own bound, because the
-top's tree comes out faster once routed and extracted than the trunks do
-(|top run|). Timing of both levels flat, with propagated clocks and the
-extracted parasitics of both, passes with setup +15.7 ps at the slow corner
-and hold +13.0 ps at the fast corner in ``func`` (own checks, latest run).
+Timing of both levels flat, with propagated clocks and the extracted
+parasitics of both, passes with setup +15.7 ps at the slow corner and hold
++13.0 ps at the fast corner in ``func`` (own checks of the release run).
 
 Latency
 -------
@@ -176,8 +183,8 @@ cycle.
 
 The bench counts the ``clk`` cycles from the fourth cycle of each pixel
 group's last burst to its east word, and fails if the count is not the same
-for every word. On its workload run it read 11 cycles for revision 1 (the
-recorded sign-off run of depth_partition-07) and for revision 2 (|eco run|).
+for every word. On its workload run it read 11 cycles for revision 1
+(|top run|) and for revision 2 (|eco run|).
 The top's sign-off limit ``bench_latency_cycles`` allows at most 12. The
 eleven stages are listed in the *Kilim-DPU specification*, section Latency. An
 east-column partition sees its input one stage later and its bins make one hop
@@ -314,8 +321,8 @@ Power
 
 The block draws 1,461.7 mW on the bench's workload (sign-off power,
 |top run|), about 8.3 W/mm2 (*Kilim-DPU specification*, section Power). Each
-partition draws 179.8 mW (|partition run|), about 0.26 A a rail (own checks,
-latest run).
+partition draws 179.8 mW (|partition run|), about 0.26 A a rail at the
+typical corner's 0.7 V.
 
 Supply enters only from bumps on M9, given as hybrid bonds to the sensor
 die. The grid stage writes the bump array that sign-off and the own drop
@@ -368,36 +375,36 @@ The static drop limit of 3% a rail is shared as 0.8% for the partition and
      - sign-off ``ir``, |partition run|
    * - Top grid
      - 2.2%
+     - 1.22%
+     - 1.04%
+     - sign-off ``ir``, |top run|
+   * - Top grid, own cross-check
+     - 2.2%
      - 1.56%
      - 1.59%
-     - own check ``make top-ir`` on |top run|
+     - own check ``make top-ir``, release run
    * - Both levels
      - 3%
      - 2.03%
      - 2.02%
-     - own check ``make targets-ir``
-   * - Top grid, by sign-off's model
-     - 2.2%
-     - 10.30% (fails)
-     - 13.31% (fails)
-     - sign-off ``ir``, |top run|
+     - own check ``make targets-ir``, release run
 
-The top's drop was judged by the own check, not by sign-off. Sign-off's
-``ir`` check models each hardened partition as one sink of its whole current
-at its centre, which then enters the top's grid through the two M6 straps
-nearest that point. It reads 72.1 mV on VDD at the centre of
-``u_partition0`` and 93.2 mV on VSS at the centre of ``u_partition4``
-(|top run|, the last row above). A partition draws its current through its
-M6 to M7 vias, spread over its area, so the figure is that of the check's
-model, and it stands as a tool row in the list of open sign-off rows.
-Splitting the abstract's supply pins into 5.4 um pieces, in a scratch copy,
-left the figure as it was, because the check lumps the instance rather than
-its pins. ``make top-ir`` stands in for it. It places a sink on every M6 to M7
+Sign-off's ``ir`` check ties a hardened partition's current to the centre
+of each rectangle of its supply pins. The partition's abstract therefore
+gives each M6 supply strap as 34 abutting pieces of 5.4 um, the pitch of the
+top's M7 straps, so that each partition's current enters the top's grid
+along the whole strap, as it does in the layout. With full-length straps
+the check put the whole current at the straps' midpoints and read 10.30%
+and 13.31% (run record kilim_dpu-08). The cuts fall between the top's M7
+straps, and the top's grid stage fails if one does not.
+
+``make top-ir`` stays as a cross-check. It places a sink on every M6 to M7
 via of each partition, gives each an equal share of the partition's power
 from the partition's sign-off run, gives every top cell its power from the
 top's sign-off run, and feeds each rail at the grid stage's bump points. M8
-and M9 take M7's resistance, since the kit's LEF gives them none. With ten
-times the partition's power the check failed as it should (15.6% and 15.9%).
+and M9 take M7's resistance, since the kit's LEF gives them none, which
+makes it the more pessimistic of the two. With ten times the partition's
+power the check failed as it should (15.6% and 15.9%).
 
 Scan
 ----
@@ -428,7 +435,7 @@ its input inverted.
 In revision 1 each partition chain holds 889 or 890 flip-flops, and the
 top's four chains hold from 214 to 2,026 each. The own scan-shift check read
 these lengths from the stitch logs of |partition run| and |top run| and
-shifted 2,058 cycles through every chain (own checks, latest run).
+shifted 2,058 cycles through every chain (own checks of the release run).
 
 Revision-2 test patterns must come from revision 2's netlist. The ECO adds
 the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
@@ -468,7 +475,7 @@ is ready and armed. A reset of one domain alone leaves the other running.
 The reset pins carry no input delay. In ``func`` the path from each pin to
 its synchronizer is bounded to one period of its clock (740.7 ps and
 10 ns), with no hold check. In ``scan_shift`` they take the 4 ns budget of
-every other port. In the own checks' latest run the reset check started the
+every other port. In the own checks of the release run the reset check started the
 netlists from all X, held both resets at their minimum length in the
 power-up order, and read ``STATUS`` as 0x2, which is ``CONFIG_LOST`` alone.
 
@@ -500,9 +507,9 @@ sample register, so that forwarding, write-back and emission need no change
        limit of 250
    * - Top netlist and layout, pins, outline, clock tree
      - as built in |top run|
-     - the same, with the new partition GDS and views. The two DEFs have
-       1,974,720 components each, none added, removed or moved, and are the
-       same file by sha256 (own checks, ``make eco-top-same``)
+     - the same, with the new partition GDS and views. Sign-off's frozen
+       check finds the revision-1 top's netlist unchanged, and the two DEFs
+       are the same file by sha256 (``make eco-top-same``)
    * - Partition scan chain 0
      - see `Scan`_
      - one flip-flop longer, by the ECO's insertion (not measured by the
@@ -516,25 +523,13 @@ sample register, so that forwarding, write-back and emission need no change
    * - Partition power, bench workload
      - see `Power`_
      - 179.9 mW (|eco run|)
-   * - Top's static drop, VDD and VSS, own check
-     - see `Power`_
-     - 1.56% and 1.59% (``make top-ir-rev2``)
-   * - Top's static drop, VDD and VSS, sign-off's model
-     - see `Power`_
-     - 10.31% and 13.31%, failing (first revision-2 top run, recorded with
-       |top run|)
-
-The figure of 140 ECO cells in the *Kilim-DPU specification*, section
-Revision 2, and in the *Revision-2 ECO*, section Figures, is that of the
-first ECO run (eco-01) on an earlier partition.
 
 What was run and what was not
 -----------------------------
 
-The partition passes its full sign-off in both revisions. The top passes
-every check of its full sign-off but the static drop, which sign-off judges
-by its model of the partitions, and the record row, so the block is not
-signed off.
+Release 1.0 was rebuilt from a clean checkout and judged by the sign-off
+command at both levels in both revisions, with the project's own checks
+after it (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -543,52 +538,46 @@ signed off.
      - Revision 1
      - Revision 2
    * - Partition, full sign-off
-     - passed, 29 checks, with the partition's own bench (|partition run|)
-     - passed, 31 checks (|eco run|), made before the partition's own bench
-       joined its configuration and not made again
+     - passed, 29 checks (|partition run|)
+     - passed, 30 checks (|eco run|)
    * - Top, full sign-off
-     - 26 checks passed, ``ir`` failed by its partition model, ``record``
-       open (|top run|)
-     - 27 passed, ``ir`` failed by the same model, ``frozen`` refused to
-       compare the layout with itself and so the ECO goal had no figure,
-       ``record`` open (first revision-2 top run, recorded with |top run|)
+     - passed, 29 checks (|top run|)
+     - see ``runs/release-1.0.rst`` (|eco top run|)
    * - Equivalence of the layout netlists with the RTL
      - both levels (own checks)
-     - partition against the patched RTL (eco-01, eco-02)
+     - partition against the patched RTL (``make eco-equiv``)
    * - Scan shift, reset from all X, flat timing of both levels
      - passed (own checks)
-     - no run recorded
-   * - Top's static drop by the own check
-     - passed (own checks)
+     - not run, since the top's layout is revision 1's
+   * - Top's static drop by the own cross-check
+     - passed (``make top-ir``)
      - passed (``make top-ir-rev2``)
 
 The following was not run or not checked:
 
 - No simulation with back-annotated delays was run. The own scan and reset
   simulations are zero-delay.
-- The scan capture cycle and test-mode behaviour were not simulated.
-- The top's static drop was judged by the own check. Sign-off's ``ir``
-  fails at the top by its model of the partitions.
+- The scan capture cycle and test-mode behaviour were not simulated, and
+  the scan shift of revision 2's chain 0 was not run.
 - The partition's DRC was judged on sampled windows, 36 of 152 in each of
-  four draws, all clean (|partition run|). Antenna rules do not exist for
-  ASAP7.
+  four draws, all clean (the partition's run record depth_partition-08).
+  Antenna rules do not exist for ASAP7.
 - Paths through the memories are timed on their typical view only, with
   their delays derated by 10% in place of 5%.
-- The skew across the levels misses the project's own 30 ps bound.
-- The ``reg_clk`` tree of the released layout was not measured in the
-  recorded runs.
 - The equivalence check compares the functional mode only. Clock domain
   crossings are checked by sign-off's ``crossings`` check, which passed in
   |top run|.
-- Three partition mutants survive the benches (a valid bit's reset value, a
-  clock-gate enable and a memory read enable), each traced to a change that
-  no port shows (run record *Mutants that survive the bench*).
-- The sign-off records hold no row for the top in either revision, because
-  no full top run was made with ``--record``.
+- One top mutant (``mul_partial_valid`` stuck in the twiddle engine)
+  survives every bench, because its only effect is on frame 0, whose
+  twiddles the Hann window makes zero. The benches' checks inside the lanes
+  kill the three partition mutants that no port shows, but they run only in
+  the project's own bench runs, not in sign-off's (run record *Mutants that
+  survive the bench*).
 
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |top run| replace:: kilim_dpu-07
-.. |partition run| replace:: depth_partition-08
-.. |eco run| replace:: eco-03
+.. |top run| replace:: release 1.0, kilim_dpu
+.. |partition run| replace:: release 1.0, depth_partition
+.. |eco run| replace:: release 1.0, depth_partition_rev2
+.. |eco top run| replace:: release 1.0, kilim_dpu_rev2
