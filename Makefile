@@ -346,15 +346,18 @@ endef
 # timing views are written again with the revision-2 partition's views.
 HANDOFF_DIR := build/handoff
 
-# The listing of the views names the sign-off runs that judged them, from this checkout or from the release run's
+# The listing of the views names the sign-off runs that judged them and their commit, from this checkout or from the
+# release run's
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-handoff: partition-views top-views eco-partition eco-top eco-top-views
+HANDOFF_SIGNOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+handoff: partition-final partition-views top-final top-views eco-partition eco-top eco-top-views
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART))
 	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP))
 	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART))
 	$(call handoff_level,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev2/$(TOP))
-	@python3 scripts/handoff_listing.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_DIR)/views.rst
+	@python3 scripts/handoff_listing.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
+		--signoff-commit $(HANDOFF_SIGNOFF_COMMIT) --out $(HANDOFF_DIR)/views.rst
 
 # Rebuild every level to GDS, the ECO included, and run the sign-off command and the own checks
 # The command runs once a level, one at a time, the partition before the top, and records each run's figures in
