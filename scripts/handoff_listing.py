@@ -70,6 +70,8 @@ def main():
                 read = f"read by {config}"
             elif digest in user_inputs:
                 read = f"read by {user}"
+            elif name.endswith(".sdc"):
+                read = f"sourced by the mode constraints that {config} read"
             else:
                 read = "written from the judged database"
             rows.append((f"{revision}/{level}/{name}", os.path.getsize(path), digest, f"{config} ({verdict})", read))
