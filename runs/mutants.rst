@@ -77,10 +77,11 @@ Mutants 7, 28 and 93 change nothing at the ports, so the testbench holds
 checks that watch every lane of every partition and the twiddle tables
 directly. They reach inside ``dut``, which the sign-off testbench must not
 do and which the flat gate-level and mutated netlists would not resolve, so
-they are built only when ``KILIM_INTERNAL_CHECKS`` is defined. Neither
-``tests/run_bench.sh`` nor the sign-off command defines it. To run them, you
-build the bench with the script's Verilator command and add
-``+define+KILIM_INTERNAL_CHECKS`` (Poppy takes ``-D KILIM_INTERNAL_CHECKS``).
+they are built only when ``KILIM_INTERNAL_CHECKS`` is defined. The
+sign-off command does not define it. ``tests/run_bench.sh`` does, so
+``make bench``, which the own checks, CI and ``make signoff`` run, builds
+every bench run of both revisions with the checks. Its four-state runs are
+built without them.
 
 A window cycle sampled at the partition's ``dl_*`` pins on edge t, with
 ``dl_pixel[0]`` equal to ``side``, is in stage n of the latency table during
