@@ -4,7 +4,8 @@
 Each level and revision of the hand-off folder maps to one sign-off configuration. The run's report gives its verdict
 and the sha256 of every file that it read; a view whose content equals one of them is marked as read by that run,
 or by the top's run for a partition's views, which the top reads as a macro. The listing names the commit of the
-checkout, and fails where a run's report is missing, so that no view is listed without the run that judged it.
+checkout, and fails where a run's report is missing or where a level's DEF is not the one that its run read, so that
+no view is listed without the run that judged its database.
 """
 
 import argparse
@@ -15,10 +16,10 @@ import subprocess
 import sys
 
 CONFIGS = {
-    ("rev1", "depth_partition"): ("depth_partition", "kilim_dpu"),
-    ("rev1", "kilim_dpu"): ("kilim_dpu", None),
-    ("rev2", "depth_partition"): ("depth_partition_rev2", "kilim_dpu_rev2"),
-    ("rev2", "kilim_dpu"): ("kilim_dpu_rev2", None),
+    ("rev1", "depth_partition"): ("depth_partition", "kilim_dpu", "build/depth_partition/final.def"),
+    ("rev1", "kilim_dpu"): ("kilim_dpu", None, "build/kilim_dpu/final.def"),
+    ("rev2", "depth_partition"): ("depth_partition_rev2", "kilim_dpu_rev2", "build/eco/depth_partition/final.def"),
+    ("rev2", "kilim_dpu"): ("kilim_dpu_rev2", None, "build/eco/kilim_dpu/final.def"),
 }
 
 
@@ -44,7 +45,7 @@ def report(signoff_dir, name):
         sys.exit(f"handoff listing: no sign-off report {path}")
     with open(path) as handle:
         data = json.load(handle)
-    return data["verdict"], {digest: file for file, digest in data.get("inputs", {}).items()}
+    return data["verdict"], data.get("inputs", {})
 
 
 def main():
@@ -56,13 +57,18 @@ def main():
     args = parser.parse_args()
 
     rows = []
-    for (revision, level), (config, user) in sorted(CONFIGS.items()):
+    for (revision, level), (config, user, database) in sorted(CONFIGS.items()):
         folder = os.path.join(args.handoff, revision, level)
         if not os.path.isdir(folder):
             sys.exit(f"handoff listing: no folder {folder}")
-        verdict, inputs = report(args.signoff, config)
-        user_inputs = report(args.signoff, user)[1] if user else {}
-        print(f"handoff listing: {revision} {level}, judged by {config} ({verdict})")
+        verdict, read_files = report(args.signoff, config)
+        inputs = set(read_files.values())
+        user_inputs = set(report(args.signoff, user)[1].values()) if user else set()
+
+        # The views written here come from the database whose DEF the run read
+        if read_files.get(database) != sha256(database):
+            sys.exit(f"handoff listing: {database} is not the DEF that {config} judged")
+        print(f"handoff listing: {revision} {level}, judged by {config} ({verdict}), {database} as judged")
         for name in sorted(os.listdir(folder)):
             path = os.path.join(folder, name)
             digest = sha256(path)
@@ -73,7 +79,7 @@ def main():
             elif name.endswith(".sdc"):
                 read = f"sourced by the mode constraints that {config} read"
             else:
-                read = "written from the judged database"
+                read = "written from the database whose DEF the run read"
             rows.append((f"{revision}/{level}/{name}", os.path.getsize(path), digest, f"{config} ({verdict})", read))
 
     with open(args.out, "w") as handle:
