@@ -542,7 +542,7 @@ after it (``runs/release-1.0.rst``).
      - passed, 30 checks (|eco run|)
    * - Top, full sign-off
      - passed, 29 checks (|top run|)
-     - see ``runs/release-1.0.rst`` (|eco top run|)
+     - passed, 30 checks (|eco top run|)
    * - Equivalence of the layout netlists with the RTL
      - both levels (own checks)
      - partition against the patched RTL (``make eco-equiv``)
@@ -559,9 +559,10 @@ The following was not run or not checked:
   simulations are zero-delay.
 - The scan capture cycle and test-mode behaviour were not simulated, and
   the scan shift of revision 2's chain 0 was not run.
-- The partition's DRC was judged on sampled windows, 36 of 152 in each of
-  four draws, all clean (the partition's run record depth_partition-08).
-  Antenna rules do not exist for ASAP7.
+- DRC was judged on sampled windows: 36 of the partition's 152 in each of
+  four draws (the partition's run record depth_partition-08), and 368 of
+  the top's 1,836 in each top run, all clean. Antenna rules do not exist
+  for ASAP7.
 - Paths through the memories are timed on their typical view only, with
   their delays derated by 10% in place of 5%.
 - The equivalence check compares the functional mode only. Clock domain

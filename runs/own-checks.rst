@@ -18,11 +18,9 @@ stale row (``scripts/pending.py``, with its unit tests in
 Latest run
 ----------
 
-The latest run is the one that CI made from a clean clone of commit
-``36184dc``, on the routed ``final`` databases of both levels (the
-partition of depth_partition-08 and the top of kilim_dpu-07) with their
-extracted SPEF, with at most four threads. A run in the working copy on
-the same layouts gave the same figures.
+The latest run is that of release 1.0 (``runs/release-1.0.rst``): ``make
+signoff`` in a clean checkout of commit ``31fe7b3``, on the routed ``final``
+databases of both levels that its sign-off runs judged, after those runs.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +28,10 @@ the same layouts gave the same figures.
    * - Target
      - Result
      - Figures
+   * - ``bench``
+     - PASS
+     - ten runs of each revision, with the checks inside the lanes and
+       tables
    * - ``equiv-partition``, ``equiv-top``
      - PASS
      - both layout netlists equivalent to the RTL
@@ -45,24 +47,28 @@ the same layouts gave the same figures.
      - func: setup +15.7 ps at SS, hold +13.0 ps at FF; scan_shift: hold
        +35.9 ps at SS and +13.0 ps at FF
    * - ``targets``
-     - PASS with one listed miss
+     - PASS
      - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 14.2% / 4.1% /
-       12.9%; clock skew across the levels 43.5 ps against the own bound of
-       30 ps (listed)
-   * - ``top-ir`` and ``targets-ir`` (after both full sign-off runs, in the
-       working copy at commit ``62aeb2b``)
+       12.9%; clock skew across the levels 28.4 ps against the own bound of
+       30 ps
+   * - ``top-ir`` and ``targets-ir``
      - PASS
      - top grid 1.56% (VDD) and 1.59% (VSS) against 2.2%; with the
        partition's own 0.47% and 0.43%, 2.03% and 2.02% against 3%
+   * - ``top-ir-rev2``, ``eco-equiv``, ``eco-top-same``
+     - PASS
+     - revision-2 top grid 1.56% and 1.59%; the ECO netlist equivalent to
+       the patched RTL; the two tops' DEFs the same file
 
 Revision-2 top: the same layout
 -------------------------------
 
 The revision-2 top is the revision-1 top's layout with the new partition's
-GDS and views. Sign-off's ``frozen`` check refuses to compare a final
-layout with a start that is the same file, so ``make eco-top-same``
-(``scripts/same_layout.py``) stands in: it compares the two DEFs' placed
-components and their digests. On the layouts of kilim_dpu-07 it found
+GDS and views. Sign-off's ``frozen`` check compares it with the revision-1
+top's final netlist, which covers ports, logic, netlist and clock tree but
+not placement, so ``make eco-top-same`` (``scripts/same_layout.py``) adds
+the placement: it compares the two DEFs' placed components and their
+digests. On the layouts of kilim_dpu-07 it found
 1,974,720 components in each, none added, removed or moved, and the same
 file by sha256. With one partition moved by 0.096 um in a copy of the DEF
 it failed, naming ``u_partition0``.
@@ -70,11 +76,13 @@ it failed, naming ``u_partition0``.
 Top-level drop with the partitions' current spread
 --------------------------------------------------
 
-Sign-off's ``ir`` check at the top takes each partition as one sink of its
-whole current at its centre (about 0.26 A a rail, which its current file
-shows entering the grid through the two M6 straps nearest that point), and
-reads 10.3% (VDD) and 13.3% (VSS) there. ``make top-ir`` stands in
-(``scripts/top_ir.tcl``, in the place and route tool's drop analysis): it
+Sign-off's ``ir`` check at the top ties each partition's current to the
+centres of its supply pin shapes. With full-length straps in the abstract
+it read 10.3% (VDD) and 13.3% (VSS) at the partitions' centres, and since
+the abstract gives the straps as 5.4 um pieces it reads 1.22% and 1.04%
+(run record kilim_dpu-08). ``make top-ir`` stood in for it until then and
+stays as a cross-check (``scripts/top_ir.tcl``, in the place and route
+tool's drop analysis): it
 writes two sink cells with one M6 pin each, places one on every M6 to M7
 via of each rail over each partition (476 a rail), gives each an equal
 share of the partition's power from the partition's own sign-off run,

@@ -169,3 +169,35 @@ figure. Each run has a record beside this table.
      - -
      - 0
      - 182.6 x 72.6 um core, 149 cells added
+   * - release 1.0, depth_partition
+     - rebuilt from a clean checkout of ``31fe7b3``, full sign-off passed
+     - +26.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 182.6 x 72.6 um core
+   * - release 1.0, kilim_dpu
+     - the same run, full sign-off passed
+     - +89.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 530.9 x 331.8 um
+   * - release 1.0, depth_partition_rev2
+     - the same run, revision-2 ECO, full sign-off passed
+     - +12.9
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 182.6 x 72.6 um core, 149 cells added
+   * - release 1.0, kilim_dpu_rev2
+     - the same run, full sign-off passed
+     - +89.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 530.9 x 331.8 um

@@ -28,3 +28,34 @@ depth_partition_rev2,setup_slack_ns,0.012858
 depth_partition_rev2,synth_cells,23409
 depth_partition_rev2,timed_endpoints,18036
 depth_partition_rev2,wire_length_um,280666
+kilim_dpu,bench_latency_cycles,11
+kilim_dpu,bench_samples_per_cycle,4
+kilim_dpu,cell_area_um2,4836.65
+kilim_dpu,core_area_um2,174319
+kilim_dpu,die_area_um2,176178
+kilim_dpu,excepted_endpoints,680
+kilim_dpu,exceptions,10
+kilim_dpu,hold_slack_ns,0.013151
+kilim_dpu,max_delays_ns,10.7407
+kilim_dpu,period_ns,0.7407
+kilim_dpu,power_mw,1461.68
+kilim_dpu,setup_slack_ns,0.089442
+kilim_dpu,synth_cells,22149
+kilim_dpu,timed_endpoints,34280
+kilim_dpu,wire_length_um,268832
+kilim_dpu_rev2,bench_latency_cycles,11
+kilim_dpu_rev2,bench_samples_per_cycle,4
+kilim_dpu_rev2,cell_area_um2,4836.65
+kilim_dpu_rev2,core_area_um2,174319
+kilim_dpu_rev2,die_area_um2,176178
+kilim_dpu_rev2,eco_cells,0
+kilim_dpu_rev2,excepted_endpoints,680
+kilim_dpu_rev2,exceptions,10
+kilim_dpu_rev2,hold_slack_ns,0.013151
+kilim_dpu_rev2,max_delays_ns,10.7407
+kilim_dpu_rev2,period_ns,0.7407
+kilim_dpu_rev2,power_mw,1462.12
+kilim_dpu_rev2,setup_slack_ns,0.089442
+kilim_dpu_rev2,synth_cells,22149
+kilim_dpu_rev2,timed_endpoints,34280
+kilim_dpu_rev2,wire_length_um,268832
