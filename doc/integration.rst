@@ -568,11 +568,13 @@ The following was not run or not checked:
 - The equivalence check compares the functional mode only. Clock domain
   crossings are checked by sign-off's ``crossings`` check, which passed in
   |top run|.
-- One top mutant (``mul_partial_valid`` stuck in the twiddle engine)
-  survives every bench, because its only effect is on frame 0, whose
-  twiddles the Hann window makes zero. The benches' checks inside the lanes
-  kill the three partition mutants that no port shows, but they run only in
-  the project's own bench runs, not in sign-off's (run record *Mutants that
+- Three mutants of the top's run survive every bench. One
+  (``mul_partial_valid`` stuck in the twiddle engine) changes only frame 0,
+  whose twiddles the Hann window makes zero, and two (a reset value of
+  ``fw_clear`` and a write-back pixel loaded a cycle early) change
+  registers that no port shows. The benches' checks inside the lanes kill
+  the three partition mutants that no port shows, but they run only in the
+  project's own bench runs, not in sign-off's (run record *Mutants that
   survive the bench*).
 
 .. Runs of the released layouts. A newer run replaces the name here, and
