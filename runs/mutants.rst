@@ -115,7 +115,7 @@ that stays open cannot fill the error limit before a write fault shows.
 
 Every run passes with the checks on the unmodified RTL, on revision 1 and
 on the revision-2 RTL that the ECO patch gives, in Verilator. The workload
-and reset runs also pass in Poppy's four-state simulation, where mutants 7
+and reset runs also pass in the four-state simulator, where mutants 7
 and 93 fail as in Verilator.
 
 Mutant 101
