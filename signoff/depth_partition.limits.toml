@@ -30,3 +30,8 @@ macro_mw = { fakeregfile_128x64 = 2.5, fakeram7_256x32 = 1.2 }
 figure = "die_area_um2"
 min = 13500
 max = 13560
+
+# Release 1.1: power on the sustained workload, release 1.0 measured 179.8 mW
+[[goal]]
+figure = "power_mw"
+max = 80

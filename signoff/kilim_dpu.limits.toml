@@ -68,3 +68,8 @@ max = 12
 figure = "die_area_um2"
 min = 176000
 max = 176300
+
+# Release 1.1: power on the sustained workload, partitions included, release 1.0 measured 1,461.7 mW
+[[goal]]
+figure = "power_mw"
+max = 680
