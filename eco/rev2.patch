@@ -13,7 +13,7 @@ Revision 2: saturated samples
  
    output logic [SAMPLE_BITS+3:0]      sample_x
  );
-@@ -136,7 +133,7 @@
+@@ -137,7 +134,7 @@
    assign updated   = average + ~shifted + {sample_step, {STEP_LOW{1'b0}}} +
                       {{(AVG_BITS-1){1'b0}}, !remainder};
  
@@ -22,7 +22,7 @@ Revision 2: saturated samples
    clock_gate u_update_gate (
      .clk       (clk),
      .enable    (burst_valid),
-@@ -145,7 +142,7 @@
+@@ -146,7 +143,7 @@
    );
  
    always_ff @(posedge update_clk) begin

@@ -77,6 +77,7 @@ module background_unit
 
   background_ram u_background_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (ram_enable),
     .write_enable (!read_average),
     .address      (ram_address),

@@ -244,6 +244,7 @@ module depth_lane
   for (genvar memory = 0; memory < 4; memory++) begin : g_memory
     bin_ram u_bin_ram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable && (copy_pixel[LOCAL_PIXEL_BITS-1] == memory[0])),
       .read_address  (copy_pixel[LOCAL_PIXEL_BITS-2:0]),
       .read_data     (read_data[memory]),
