@@ -132,6 +132,15 @@ partition-check: $(PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --level $(PART) --floorplan $(PART_DIR)/2_floorplan.def \
 		--placed $(PART_DIR)/7_place.def $(addprefix --lef ,$(PART_LEF))
 
+# Slack of the memory path groups after placement and behind the tree
+# PATH_GROUPS_DIR names another partition build folder, such as one of an earlier release, to compare with it.
+PATH_GROUPS_DIR ?= $(PART_DIR)
+.PHONY: partition-path-groups
+partition-path-groups: $(PART_DIR)/8_cts.odb
+	@for stage in 7_place 8_cts; do \
+		PATH_STAGE=$$stage $(call layout,flow/depth_partition/path_groups.tcl,$(PATH_GROUPS_DIR),$(PATH_GROUPS_DIR)/logs/path_groups_$$stage.log) || exit 1; \
+	done
+
 # Constraints and taps of the placed partition
 partition-early: $(PART_DIR)/7_place.odb
 	@test -f signoff/$(PART).toml || { echo "early: signoff/$(PART).toml does not exist"; exit 1; }

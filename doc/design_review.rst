@@ -3,7 +3,9 @@ Design review
 
 The architecture was reviewed before design work by reading only the
 requirements and the plan, and a second time by reading the plan and the
-requirements against the first review's fixes. Each finding below is a case
+requirements against the first review's fixes. The plan for release 1.1,
+which gates the memories' clocks, was reviewed in the same way (R13 to R16).
+Each finding below is a case
 that was worked through the plan step by step. The fixes are part of the
 specification (*Kilim-DPU interface* and *Kilim-DPU specification*). The last
 column names the bench run (``+test=NAME``) or flow run that covers the case.
@@ -130,3 +132,50 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - bench runs ``apply`` and ``handshake`` (the sections on a
        register-port reset in the last cycles of a core reset and soon after
        it, which failed before the core waited for its clear)
+   * - R13
+     - Gating the memories' clocks puts a clock gate ahead of each macro's
+       clock pin. Clocked like a register, the gate delays the memory's
+       clock by its own delay, and the accumulate loop (memory read, operand
+       select, 32-bit complex add) and the background stage lose that delay
+       at the slow corner; hold at the background memory's inputs tightens by
+       as much at the fast corner.
+     - minor; serious if the loop's slack is under one gate delay
+     - The tree clocks each memory's gate one stage earlier than a register,
+       so that the memory's clock pin keeps its release-1.0 arrival and the
+       gate's delay falls in the enable path, which the clock-gating checks
+       time. The loop, the background stage and the enables are compared
+       with release 1.0 at placement and behind the tree, and the top's
+       trunks are balanced again against the new partition views.
+     - the placed-timing comparison in the run record of the memory clock
+       gates; the partition and top sign-off runs of release 1.1; the
+       cross-level clock skew of the top's flow and the flat timing check
+   * - R14
+     - Each gate needs ``scan_en``, so every memory wrapper gains a port,
+       every wrapper instance in the lanes and the background unit changes,
+       and the revision-2 patch edits the same files.
+     - minor
+     - The port change is part of the specification. The revision-2 patch
+       is rebased where its context moved, with its function unchanged, and
+       the revision-2 ECO is made again on the new routed partition under
+       the same rules (at most 250 cells added or moved).
+     - the revision-2 equivalence proof against the patched RTL; the
+       revision-2 bench runs; the revision-2 partition's sign-off with its
+       ECO goal
+   * - R15
+     - The memory models charge every clock edge whether or not the memory
+       is enabled, while a compiled memory charges little for a disabled
+       edge, so most of the saving would not carry over to one.
+     - note
+     - The saving is given as an estimate on the typical-only models, with
+       what a compiled memory would keep of it (the clock tree's load at the
+       macro pins and the memory's own clock input).
+     - the release-1.1 power record
+   * - R16
+     - The plan's power density of the macros was stale: 41.2 mW of the
+       specification's per-macro power over the partition is about
+       3.0 W/mm2, not 1.8.
+     - note
+     - The specification's power section gives the figure from the
+       per-macro power: 41.2 mW on the partition's 13,537 um2, about
+       3.0 W/mm2.
+     - no test; a figure in the specification only

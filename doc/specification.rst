@@ -343,8 +343,11 @@ Clock structure
 ---------------
 
 Each partition builds its own tree from its north-edge clock pin, with the
-clock gates of the lanes as branch points, and with the memories' clock pins
-on the register tree. The top feeds the eight partition clock pins from the
+clock gates of the lanes as branch points. Each memory's clocks come through
+clock gates of their own, enabled by the memory's read, write or access
+enable; the gate is clocked one stage earlier than a register, so that the
+memory's clock pin stays at the registers' mean arrival and the gate's delay
+falls in the enable path, which the clock-gating checks time. The top feeds the eight partition clock pins from the
 north edge by one trunk a column on M7: a buffer in the middle channel
 drives a buffer in each of the two channels that hold the pins, and each of
 these drives the two partitions facing it. The top's register tree hangs the

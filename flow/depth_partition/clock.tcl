@@ -10,9 +10,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Build one tree for registers, gates and macros
-# The macros stay on the clock net, so their pins become sinks of the register tree and the gated branches are balanced
-# with the free one. CTS_ARGS carries the tool's own bound on skew, which must stay inside the 37 ps (5% of the period)
-# that the port registers may lie from their mean arrival.
+# Each macro's clock pin sits behind its clock gate. The tree builder counts the gate and the leaf buffer behind it into
+# the gated branch, so the gate is clocked earlier and the macro's pin stays near the registers' mean. CTS_ARGS
+# carries the tool's own bound on skew, which must stay inside the 37 ps (5% of the period) that the port registers
+# may lie from their mean arrival.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -apply_ndr none {*}$cts_args
@@ -24,7 +25,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_flow_constraints
 report_clock_tree 8_cts_tree
-report_macro_clocks 8_cts_tree
+report_memory_clocks 8_cts_tree
 
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin 10
@@ -47,3 +48,4 @@ save_stage 8_cts
 report_stage 8_cts
 report_hold 8_cts
 report_clock_tree 8_cts
+report_memory_clocks 8_cts

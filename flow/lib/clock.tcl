@@ -11,50 +11,6 @@ proc clock_net_registers {net} {
     return $registers
 }
 
-# Report where the macros take their clock
-# A macro pin sits on the register tree when its leaf net, or a sibling leaf under the same branch buffer, clocks registers.
-proc report_macro_clocks {name} {
-    set block [ord::get_db_block]
-    set report $::build_dir/reports/$name.rpt
-    set channel [open $report a]
-    set on_tree 0
-    set pins 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
-                continue
-            }
-            incr pins
-            set net [$iterm getNet]
-            set registers [clock_net_registers $net]
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL"} {
-                foreach input [[$driver getInst] getITerms] {
-                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-                        continue
-                    }
-                    foreach sibling [[$input getNet] getITerms] {
-                        foreach output [[$sibling getInst] getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
-                                incr registers [clock_net_registers [$output getNet]]
-                            }
-                        }
-                    }
-                }
-            }
-            if {$registers} {
-                incr on_tree
-            }
-            puts $channel "macro clock [$inst getName]/[[$iterm getMTerm] getName] net [$net getName] registers nearby $registers"
-        }
-    }
-    close $channel
-    puts "flow: $on_tree of $pins macro clock pins sit on the register tree"
-}
-
 # Report insertion delay and skew
 proc report_clock_tree {name} {
     set report $::build_dir/reports/$name.rpt
@@ -66,4 +22,64 @@ proc report_clock_tree {name} {
         report_clock_skew -scenes $corner >> $report
         report_clock_latency -scenes $corner
     }
+}
+
+# Report the memories' clock arrivals against the registers' mean
+# Each memory's clock comes through its clock gate and the leaf buffer that the tree builder puts behind the gate. The
+# builder counts both into the gated branch, so the gate sits earlier in the tree and the memory's clock pin stays near
+# the registers' mean, as it did when the memory was a plain sink. The report gives each pin's offset and the cells
+# between it and its gate, so that a pin off the mean or a branch without its gate shows.
+proc report_memory_clocks {name} {
+    set report $::build_dir/reports/$name.rpt
+    set block [ord::get_db_block]
+    set sum 0.0
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+            incr registers
+        }
+    }
+    set mean [expr {$sum / $registers}]
+    set channel [open $report a]
+    puts $channel [format "register clock mean %.1f ps over %d registers" $mean $registers]
+    set low 1e9
+    set high -1e9
+    set ungated 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match *clk [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set offset [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}]
+            set low [expr {min($low, $offset)}]
+            set high [expr {max($high, $offset)}]
+            set chain {}
+            set net [$iterm getNet]
+            while {[llength $chain] < 4} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    lappend chain "net [$net getName]"
+                    break
+                }
+                set master [[[$driver getInst] getMaster] getName]
+                lappend chain $master
+                if {[string match ICG* $master]} {
+                    break
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            if {![string match ICG* [lindex $chain end]]} {
+                incr ungated
+            }
+            puts $channel [format "memory clock %s %+.1f ps from the register mean, through %s" $pin $offset [join $chain { < }]]
+        }
+    }
+    close $channel
+    puts [format "flow: memory clock pins %+.1f to %+.1f ps from the register mean (%.1f ps), %d without a gate" \
+        $low $high $mean $ungated]
 }
