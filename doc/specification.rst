@@ -310,8 +310,12 @@ starting utilization, counted as sign-off counts it (cells, taps and macros
 over the core). Its height is set by the bin memories: two upright
 ``fakeregfile_128x64`` (33.6 um each) one above the other, with a 5.4 um
 channel between them and a row margin, give a core 72.6 um tall. The width
-then follows from the area: 8,220 um2 at 62% needs a core of 182.6 um, and
-the outline is 183.8 x 73.7 um.
+followed from the area at RTL freeze: 8,220 um2 at 62% needed a core of
+182.6 um, and the outline is 183.7 x 73.7 um. The outline is fixed since
+then, and the floorplan stage fails if a netlist's utilization in it is more
+than a point from 62%; with the memories' 33 clock gates of release 1.1 it
+stays at 62.0%. The memories' gates size no logic column, since they sit at
+the memories' clock pins.
 
 Inside the partition the entry registers and the background memory sit at
 the west end. The four lanes follow from west to east as vertical slices. A

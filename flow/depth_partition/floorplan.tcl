@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF|ICG)} [$master getName]]} {
         continue
     }
+    # A memory's clock gates sit at the memory's clock pins, not in a logic column, so they size no column.
+    if {[regexp {u_(read|write|access)_gate} $name]} {
+        continue
+    }
     set register_area [expr {$register_area + $area}]
     if {[regexp -nocase {lane[^0-9]*([0-9]+)} $name -> lane] && $lane < $lane_count} {
         set lane_area($lane) [expr {$lane_area($lane) + $area}]
@@ -75,6 +79,9 @@ set tap_distance 20
 set halo_x 1.5
 set halo_y 1.08
 set tap_area 0.0
+# The outline is fixed at RTL freeze: the top's floorplan and the die-area goal rest on it. The width that the
+# utilization gives at freeze is kept, and the stage fails if the netlist's utilization in it is more than a point off.
+set frozen_core_width 182.574
 for {set pass 0} {$pass < 3} {incr pass} {
     set core_width [snap [expr {($std_area + $macro_area + $tap_area) / ($utilization * $core_height)}] $kit_site_width]
     if {$pass == 0} {
@@ -82,6 +89,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set tap_area [expr {$rows * ($core_width / 5.0) * 0.108 * $kit_row_height}]
         continue
     }
+    set core_width $frozen_core_width
     set die_width [expr {$core_width + 2 * $margin}]
     set die_height [expr {$core_height + 2 * $margin}]
     initialize_floorplan -site $kit_site \
@@ -143,9 +151,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     set used [expr {($std_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
     puts "flow: core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.1f [expr {100 * $used}]]%"
-    if {abs($used - $utilization) < 0.003} {
-        break
+    if {abs($used - $utilization) > 0.01} {
+        error "floorplan: the frozen outline gives a utilization of [format %.1f [expr {100 * $used}]]%, not near [expr {100 * $utilization}]%"
     }
+    break
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
             odb::dbInst_destroy $inst
