@@ -316,6 +316,31 @@ own-checks: bench equiv-partition equiv-top scan-shift reset-xcheck flat-timing 
 # Revision 2
 include eco/rules.mk
 
+# Revision 2: the ECO partition's netlist in the revision-1 top
+# The ECO puts its one added flip-flop, u_entry.burst_sat, into partition chain 0 (eco/README.rst); a wrong count
+# fails the shift, since each chain's output is expected after exactly its length.
+REV2_LAYOUT_DIR := $(CHECK_DIR)/layout_rev2
+.PHONY: scan-shift-rev2 reset-xcheck-rev2 own-checks-rev2
+$(REV2_LAYOUT_DIR)/$(PART).v: $(ECO_PART_DIR)/final.odb
+	@mkdir -p $(REV2_LAYOUT_DIR)
+	@CHECK_DIR=$(REV2_LAYOUT_DIR) CHECK_THREADS=$(CHECK_THREADS) FLAT_STEP=export FLAT_LEVEL=$(PART) \
+		FLAT_DB=$(ECO_PART_DIR)/final.odb FLAT_SPEF=$(ECO_PART_DIR)/final.spef \
+		$(call check_layout,scripts/flat_timing.tcl,$(REV2_LAYOUT_DIR)/$(PART).log) \
+		|| { tail -20 $(REV2_LAYOUT_DIR)/$(PART).log; exit 1; }
+
+scan-shift-rev2: layout-netlists $(REV2_LAYOUT_DIR)/$(PART).v
+	@CHECK_THREADS=$(CHECK_THREADS) python3 scripts/scan_shift.py --work $(CHECK_DIR)/scan_rev2 --simulator "$(CHECK_SIM)" \
+		--partition $(REV2_LAYOUT_DIR)/$(PART).v --partition-log $(PART_DIR)/logs/6_scan_stitch.log --added 0:1 \
+		--top $(LAYOUT_DIR)/$(TOP).v --top-log $(TOP_DIR)/logs/6_scan_stitch.log \
+		&& echo "scan-shift-rev2: PASS" || { echo "scan-shift-rev2: FAIL"; exit 1; }
+
+reset-xcheck-rev2: $(ECO_PART_DIR)/1_synth.v
+	@CHECK_THREADS=$(CHECK_THREADS) python3 scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_rev2 --simulator "$(CHECK_SIM)" \
+		--top $(TOP_DIR)/1_synth.v --partition $(ECO_PART_DIR)/1_synth.v \
+		&& echo "reset-xcheck-rev2: PASS" || { echo "reset-xcheck-rev2: FAIL"; exit 1; }
+
+own-checks-rev2: scan-shift-rev2 reset-xcheck-rev2
+
 # ---------------------------------------------------------------------------
 # Hand-off views and the full sign-off
 # ---------------------------------------------------------------------------
@@ -377,7 +402,7 @@ signoff: partition-final partition-views top-final eco-partition eco-top
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
 		signoff run signoff/$$config.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks targets-ir top-ir-rev2 || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks own-checks-rev2 targets-ir top-ir-rev2 || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
 
 # Small copies of the layout pictures for the documents

@@ -277,6 +277,8 @@ def main():
     parser.add_argument("--top", help="layout netlist of kilim_dpu")
     parser.add_argument("--top-log", help="scan stitch log of the top")
     parser.add_argument("--cut", type=int, help="cut this partition chain in a copy and shift the partition alone")
+    parser.add_argument("--added", action="append", default=[], metavar="CHAIN:COUNT",
+                        help="flip-flops that a later change put into a partition chain after stitching")
     args = parser.parse_args()
 
     netlists = [args.partition] + ([args.top] if args.top else [])
@@ -298,6 +300,15 @@ def main():
         print("scan: the partition stitch log lists chains %s" % sorted(partition_lengths))
         print("SCAN FAIL")
         return 1
+    for item in args.added:
+        match = re.fullmatch(r"(\d+):(\d+)", item)
+        if not match or int(match.group(1)) not in partition_lengths:
+            print("scan: cannot read --added %s" % item)
+            print("SCAN FAIL")
+            return 1
+        partition_lengths[int(match.group(1))] += int(match.group(2))
+        log("partition chain %s: %s flip-flops added after stitching, %d in all" %
+            (match.group(1), match.group(2), partition_lengths[int(match.group(1))]))
 
     # Shift a deliberately cut copy
     if args.cut is not None:
