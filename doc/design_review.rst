@@ -146,9 +146,10 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
        time. The loop, the background stage and the enables are compared
        with release 1.0 at placement and behind the tree, and the top's
        trunks are balanced again against the new partition views.
-     - the placed-timing comparison in the run record of the memory clock
-       gates; the partition and top sign-off runs of release 1.1; the
-       cross-level clock skew of the top's flow and the flat timing check
+     - the placed-timing comparison in run record depth_partition-09; the
+       partition and top sign-off runs of release 1.1; the clock skew
+       across the levels in ``make targets`` and the flat timing of both
+       levels in ``make flat-timing``
    * - R14
      - Each gate needs ``scan_en``, so every memory wrapper gains a port,
        every wrapper instance in the lanes and the background unit changes,
@@ -171,9 +172,10 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
        macro pins and the memory's own clock input).
      - the release-1.1 power record
    * - R16
-     - The plan's power density of the macros was stale: 41.2 mW of the
-       specification's per-macro power over the partition is about
-       3.0 W/mm2, not 1.8.
+     - The plan's power density of the macros was stale: the 41.2 mW that
+       the drop limit assumes for the partition's macros (2.5 mW a 128x64
+       macro, 1.2 mW the 256x32 one) is about 3.0 W/mm2 of the partition,
+       not 1.8.
      - note
      - The specification's power section gives the figure from the
        per-macro power: 41.2 mW on the partition's 13,537 um2, about

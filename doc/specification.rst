@@ -380,14 +380,25 @@ put a pad 37 nm from the wire on the memory's edge pin (the deck asks for
 The top adds M7 straps down to the partitions' M6 pins and an M8 and M9
 mesh. Sign-off feeds the top's grid from a bump array on M9 at a 20 um
 pitch with 10 um pads, alternating VDD and VSS, with each bump given as
-points on the M9 straps under its pad. The block draws about 1.46 W on
-0.176 mm2 (8.3 W/mm2). Sign-off's drop check takes each partition as one sink
-of its whole current at its centre, and read 17.4% there with a 40 um array
-and 10.3% (VDD) and 13.3% (VSS) with the 20 um array. With each partition's
-current spread over its 476 M6 to M7 vias a rail, as the project's own check
-``make top-ir`` takes it, the top's grid drops 1.56% (VDD) and 1.59% (VSS).
-The 3% limit is
-shared as 0.8% for the partition and 2.2% for the top.
+points on the M9 straps under its pad. In release 1.0 the block drew about
+1.46 W on 0.176 mm2 (8.3 W/mm2). Sign-off's drop check then took each
+partition as one sink of its whole current at its centre, and read 17.4%
+there with a 40 um array and 10.3% (VDD) and 13.3% (VSS) with the 20 um
+array; since the partition's abstract cuts its M6 supply straps into 5.4 um
+pieces, the check spreads each partition's current along them, as the
+project's own check ``make top-ir`` does over the 476 M6 to M7 vias a rail.
+The 3% limit is shared as 0.8% for the partition and 2.2% for the top.
+
+Release 1.1 gates the memories' clocks, and the block draws 551 mW on the
+sustained workload (3.1 W/mm2), 66 mW a partition (4.9 W/mm2 of the
+partition's 13,537 um2). Of the partition's figure, 41.2 mW is the fixed
+power that the drop limit assumes for each macro (2.5 mW a 128x64 macro,
+1.2 mW the 256x32 one), which sign-off adds to the Liberty figure; it is
+about 3.0 W/mm2 of the partition on its own, and no design change reduces
+it. The figures rest on the memories'
+typical-only models, which charge every clock edge whether or not the
+memory is enabled, so they are estimates, and most of the saving would not
+carry over to a compiled memory.
 
 Abstract and routing at the partition edges
 -------------------------------------------

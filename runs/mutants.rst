@@ -196,6 +196,36 @@ gate that closes after a one-cycle burst, stays unchecked because no legal
 input reaches it. The read and write windows are exact to the present
 pipeline, so a retimed lane needs them moved with it.
 
+Release 1.1
+-----------
+
+The memories' clock gates add RTL, so the command draws its mutants anew.
+In the partition's run of the release-1.1 run (and the same in the working
+run at ``f000589``) the survivors are 3, 7, 29 and 93 (all 90.0%, control
+95.0%, 85.0% by the design's own bench alone), with 4 set aside by rule.
+7 and 93 are the mutants of the same names above. 29 is the change that
+was numbered 28 above (``copy_valid`` inverted in ``in_valid ||
+copy_valid``, lane 2), at the same line of unchanged RTL; it was not
+applied by hand again, so its kill by the internal checks rests on the
+earlier trace of 28.
+The top's run keeps 94, 101, 103 and 110, with 9, 28 and 91 set aside by
+rule.
+
+Mutant 3 is new: ``scan_en`` inverted at the test enable of one memory's
+read-clock gate (memory 2 of lane 3). In ``func`` that gate then passes
+every edge, as the memory's clock did in release 1.0, and the memory still
+reads only where its read enable is high, so its outputs, the partition's
+ports and every memory's contents are unchanged; only the power differs. To
+trace it, the test enable of every bin memory's read gate was inverted by
+hand in a copy of the RTL at ``15c4007`` (a superset of the mutant, 16 gates
+in place of one) and the ten bench runs of ``make bench`` were run on it,
+internal checks built: all ten passed. The internal checks watch the
+memories' enables, not their clock pins, and the bench is locked, so no
+check was added. The mutant stays listed as a survivor that only a
+measurement of clock activity at the memory pins could kill; sign-off's
+``power`` check sees such activity but judges the total against its goal
+only.
+
 Earlier runs
 ------------
 
