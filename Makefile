@@ -96,8 +96,14 @@ $(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(PART_DIR)/logs/gds.log
 
 # Abstract and timing views of the final layout, one corner a session
-$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py $(PART_SETUP) $(PART_SDC_FILES) FORCE
-	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND)'
+# The abstract then gets the partition's via cuts near its edges from the GDS (scripts/add_cut_obstructions.py):
+# cuts on V3 to V5 within the 2 um band where the top routes to the pins, and on V1 and V2 within 0.1 um, beyond
+# which no top cut on those layers comes near one of the partition's.
+PART_CUTS := V1:21/0:0.1 V2:25/0:0.1 V3:35/0:2.0 V4:45/0:2.0 V5:55/0:2.0
+add_cuts = klayout -zz -r scripts/add_cut_obstructions.py -rd lef=$(1) -rd gds=$(2) -rd cuts="$(PART_CUTS)" > $(3) 2>&1 \
+	|| { tail -5 $(3); exit 1; }; grep '^cut obstructions:' $(3)
+$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py $(PART_SETUP) $(PART_SDC_FILES) FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND) $(PART_CUTS)'
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 	@mkdir -p $(PART_DIR)/views $(PART_DIR)/logs
@@ -106,6 +112,7 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 		export VIEW_CORNER=$$corner; \
 		$(call layout,$(PART_FLOW)/views.tcl,$(PART_DIR),$(PART_DIR)/logs/views_$$corner.log) || exit 1; \
 	done
+	@$(call add_cuts,$@,$(PART_DIR)/final.gds,$(PART_DIR)/logs/views_cuts.log)
 
 # The timing views and the register latency come with the abstract
 $(addprefix $(PART_DIR)/views/$(PART),_ss.lib _tt.lib _ff.lib _latency.txt): $(PART_DIR)/views/$(PART).lef
@@ -311,7 +318,16 @@ top-ir:
 top-ir-rev2:
 	$(call top_ir,top-ir-rev2,build/eco/$(TOP)/final.odb,$(SIGNOFF_OUT)/$(TOP)_rev2,$(SIGNOFF_OUT)/$(PART)_rev2,$(CHECK_DIR)/top_ir_rev2)
 
-own-checks: bench equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets
+# Cut spacing between the top's and the partitions' vias on the whole die, which sign-off's DRC samples
+# $(call boundary_cuts,GDS,NAME)
+boundary_cuts = klayout -zz -r scripts/check_boundary_cuts.py -rd gds=$(1) -rd block=$(PART) > $(CHECK_DIR)/$(2).log 2>&1; \
+	status=$$?; grep -E '^(cuts:|CUTS)' $(CHECK_DIR)/$(2).log; test $$status -eq 0 && echo "$(2): PASS" || { echo "$(2): FAIL"; exit 1; }
+.PHONY: boundary-cuts
+boundary-cuts: $(TOP_DIR)/final.gds
+	@mkdir -p $(CHECK_DIR)
+	@$(call boundary_cuts,$(TOP_DIR)/final.gds,boundary-cuts)
+
+own-checks: bench equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets boundary-cuts
 
 # Revision 2
 include eco/rules.mk
@@ -339,7 +355,12 @@ reset-xcheck-rev2: $(ECO_PART_DIR)/1_synth.v
 		--top $(TOP_DIR)/1_synth.v --partition $(ECO_PART_DIR)/1_synth.v \
 		&& echo "reset-xcheck-rev2: PASS" || { echo "reset-xcheck-rev2: FAIL"; exit 1; }
 
-own-checks-rev2: scan-shift-rev2 reset-xcheck-rev2
+.PHONY: boundary-cuts-rev2
+boundary-cuts-rev2: $(ECO_TOP_DIR)/final.gds
+	@mkdir -p $(CHECK_DIR)
+	@$(call boundary_cuts,$(ECO_TOP_DIR)/final.gds,boundary-cuts-rev2)
+
+own-checks-rev2: scan-shift-rev2 reset-xcheck-rev2 boundary-cuts-rev2
 
 # ---------------------------------------------------------------------------
 # Hand-off views and the full sign-off

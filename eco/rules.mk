@@ -79,13 +79,14 @@ $(ECO_PART_DIR)/final.gds: $(ECO_PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(ECO_PART_DIR)/logs/gds.log
 
 # Abstract and timing views, one corner a session
-$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py
+$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb $(ECO_PART_DIR)/final.gds eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py
 	@mkdir -p $(ECO_PART_DIR)/views
 	@for corner in SS TT FF; do \
 		echo "layout: views at $$corner"; \
 		export VIEW_CORNER=$$corner; \
 		$(call layout,eco/partition_views.tcl,$(ECO_PART_DIR),$(ECO_PART_DIR)/logs/views_$$corner.log) || exit 1; \
 	done
+	@$(call add_cuts,$@,$(ECO_PART_DIR)/final.gds,$(ECO_PART_DIR)/logs/views_cuts.log)
 
 # Prove the ECO netlist against the patched RTL
 # Only a clean proof passes, because an undecided point can hide a real difference.

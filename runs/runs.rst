@@ -201,3 +201,14 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 530.9 x 331.8 um
+   * - depth_partition-09
+     - memory clocks gated; two routes failed at the memories' pin edges
+       (1,439 and at least 1,735 violations) until the outline and the
+       macro positions were those of release 1.0; full sign-off at
+       ``f000589`` passed but for ``record`` (66.1 mW against 179.8)
+     - +30.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 182.6 x 72.6 um core, 45 clock gates
