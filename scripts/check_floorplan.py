@@ -437,7 +437,7 @@ class Checker:
                     elif instance != "PIN" and pin.startswith("scan_in") and \
                             self.library.macro_class.get(design.components[instance]["master"], "").startswith("BLOCK"):
                         found.append((instance, pin))
-                    elif instance != "PIN" and re.match(r"(BUF|INV|HB)", design.components[instance]["master"]):
+                    elif instance != "PIN" and re.match(r"(BUF|INV|HB|CKINV)", design.components[instance]["master"]):
                         output = net_of.get((instance, "Y"))
                         if output:
                             pending.append(output)

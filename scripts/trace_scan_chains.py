@@ -7,7 +7,7 @@ import sys
 
 from check_floorplan import Design, Library
 
-REPEATER = re.compile(r"(BUF|INV|HB)")
+REPEATER = re.compile(r"(BUF|INV|HB|CKINV)")
 
 
 def main():
