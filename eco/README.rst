@@ -109,7 +109,10 @@ Figures
 
 Setup is at the slow corner and hold at both corners. The flow figures come
 from the ECO session's own extraction, the sign-off figures from the
-sign-off runs of release 1.0 (``runs/release-1.0.rst``).
+partition runs of the release-1.1 run (``runs/release-1.1.rst``), whose
+revision-2 run passed every check but the fault check of a scan-chain
+tracer, since mended. Release 1.0's ECO, on release 1.0's partition, added
+149 cells (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -119,24 +122,28 @@ sign-off runs of release 1.0 (``runs/release-1.0.rst``).
      - Revision 2
    * - Cells added, removed, resized, moved
      -
-     - 149, 0, 0, 0 (96 patch gates and one flip-flop, the rest from the
-       design and timing repairs)
+     - 126, 0, 0, 0 (96 patch gates and one flip-flop; 10 from the design
+       repair and 18 from the timing repair by their own counts; one more
+       from buffering the new nets)
    * - Nets rerouted
      -
-     - 256 by the ECO, 306 with changed wiring at sign-off
+     - 230 by the ECO
    * - Setup WNS, flow and sign-off
-     - +15.7 ps, +26.9 ps
-     - +9.3 ps, +12.9 ps
+     - +23.4 ps, +30.7 ps
+     - +9.1 ps, +12.2 ps
    * - Hold WNS at SS and FF, sign-off
-     - +25.0 ps, +12.5 ps
-     - +25.8 ps, +12.5 ps
+     - +24.1 ps, +12.5 ps
+     - +24.7 ps, +12.5 ps
    * - Router DRC, sign-off DRC
      - 0, 0
      - 0, 0
+   * - Frozen items (placement, clock tree, pins, outline, ports)
+     -
+     - 0 changes in each (sign-off ``frozen``)
    * - Equivalence with the patched RTL
      -
-     - proved (exit 0, ``make eco-equiv`` in the release run)
+     - proved (``make eco-equiv`` at ``f000589``, on the same layout)
 
 The selects add one gate to the subtractor and adder paths. Setup at the
-slow corner was -3.2 ps after the first route, and the repair of those paths
-added 40 cells.
+slow corner was -6.5 ps after the first route, and the repair of those paths
+added 18 cells (release 1.0: -3.2 ps and 40 cells).

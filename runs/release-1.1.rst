@@ -1,0 +1,157 @@
+Release 1.1: the release run and what it found
+==============================================
+
+Release 1.1 gates each memory's clocks by its enables (run record
+depth_partition-09). The release candidate was commit ``91e2883``. It was
+cloned into a fresh folder beside the project's others, with ``build/`` a
+link to an empty folder, and ``make signoff`` rebuilt every level from
+synthesis to GDS, the revision-2 ECO included, then ran the sign-off
+command once a configuration, one at a time and with ``--record``. The run
+started at 15:27:57 UTC. It shared the machine with a quick top run of the
+same layout (``--only`` twelve timing, power and layout groups), the
+working tree's own checks, and a second draw of the top's DRC (below), so
+its times are longer than a run alone. It was stopped at 17:31 UTC, 8
+minutes into the revision-2 top's run, once the two failures below were
+understood: that run judges the same top layout, and the own checks that
+would have followed do not decide a verdict.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict line
+     - Failures
+     - Time of its longest check
+   * - ``depth_partition``
+     - ``SIGNOFF PASS depth_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``
+     - none
+     - 736 s (``mutants``)
+   * - ``kilim_dpu``
+     - ``SIGNOFF FAIL kilim_dpu (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record``
+     - ``drc``: one marker
+     - 4812 s (``routing``)
+   * - ``depth_partition_rev2``
+     - ``SIGNOFF FAIL depth_partition_rev2 (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record``
+     - ``faults``: error on the clean copy
+     - 708 s (``mutants``)
+   * - ``kilim_dpu_rev2``
+     - stopped after ``frozen`` (4 of 4) and ``gatesim`` (20 of 20) had passed
+     - not judged
+     - -
+
+``lock`` passed in every run that reached it. ``signoff/pending`` was empty.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3226 s
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (146.70, 87.59) in kilim_dpu; stock blocks have none
+           note: the deck ran on 368 of the die's 1836 windows; --seed draws others
+
+   ERROR faults       0 of 1 items passed, 4 s
+           error pin_on_wrong_side: the command fails without the fault: FLOORPLAN CHECK FAIL: 2 targets missed
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``depth_partition``
+     - ``kilim_dpu``
+     - ``depth_partition_rev2``
+   * - Setup slack, SS (ps)
+     - +30.7
+     - +88.4
+     - +12.2
+   * - Hold slack, FF (ps)
+     - +12.5
+     - +13.6
+     - +12.5
+   * - Power on the workload (mW), goal
+     - 66.1, at most 80
+     - 551.1, at most 680
+     - 66.2, at most 80
+   * - Macros' part of the power (mW)
+     - 50.0
+     - 528.9
+     - 50.0
+   * - Static drop, VDD and VSS (%)
+     - 0.46, 0.55
+     - 0.85, 0.66
+     - 0.46, 0.55
+   * - Die area (um2)
+     - 13,537
+     - 176,178
+     - 13,537
+   * - ECO cells added, moved
+     -
+     -
+     - 126, 0
+
+Release 1.0's figures, from its release run, were 179.8 mW (macros 163.3),
+1,461.7 mW (macros 1,438.4) and 179.9 mW, with drops of 0.47% and 0.43% in
+the partition and 1.22% and 1.04% at the top.
+
+The top's DRC marker
+--------------------
+
+A shape probe of the release GDS around (146.70, 87.59) (KLayout, V4, M4
+and M5 within 0.3 um) showed two V4 cuts on one x, 24 nm apart: one at
+y = 87.552 to 87.576 um inside ``depth_partition``, where the partition's
+wire from its M4 pin climbs to M5, and one at y = 87.600 to 87.624 um
+drawn by the top's router, which reached the same pin on M5 and dropped to
+an M4 wire on the next track. The partition's abstract held its metal near
+the edges but none of its via cuts, so the top's router could not see the
+partition's cut. The second draw of the top's DRC (``--seed 2``, started at
+15:36 UTC on the same layout, 76 minutes) found the same marker and no
+other:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4583 s
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (146.70, 87.59) in kilim_dpu; stock blocks have none
+
+The partition's abstract now holds its cuts near its edges
+(``scripts/add_cut_obstructions.py``: 2,493 V4, 5,392 V3 and 1,693 V5 cuts
+within 2 um of the edge, and 16 V2 cuts within 0.1 um), and the top was
+routed again with it. The sign-off DRC samples windows, so the class was
+also checked on the whole die by an own check, ``make boundary-cuts``
+(``scripts/check_boundary_cuts.py``), which measures every pair of a top
+cut and a partition cut on V1 to V6 with the deck's spacings. On the
+release GDS it failed with the one pair above:
+
+.. code-block:: text
+
+   cuts: V4 206448 top cuts, 679224 in 8 depth_partition copies, 1 pairs closer than 33 nm; first at (146.700, 87.588)
+   CUTS FAIL
+
+and on the top routed with the new abstract it passed with no pair on any
+layer.
+
+The revision-2 fault check
+--------------------------
+
+The revision-2 configuration plants a fault (a pin moved to the wrong
+side) and expects the project's floorplan check to catch it; the command
+first runs that check on a clean copy, and there it failed: chain 2 of the
+ECO layout ended after 384 flops and 506 flops were on no chain. The check
+traces a chain through buffers and inverters, but repair had put a clock
+inverter (``CKINVDCx20``) on the chain after ``g_lane[3].u_lane.copy_x[12]``,
+which the pattern did not take. The chain shifts: the revision-2 scan
+simulation (``make scan-shift-rev2``) passed on the same netlist with 890
+flops in each chain. The same check passed on release 1.0's ECO layout, so
+no chain there ran through such a cell, and the revision-1 configuration
+runs it on the placed database, before the repair that adds them. Both tracers (``scripts/check_floorplan.py`` and
+``scripts/trace_scan_chains.py``) now follow ``CKINV`` cells too, and the
+check passes on the ECO layout with four chains of 890 flops.
+
+After the fixes
+---------------
+
+The fixes are commits ``a4c8b61`` (abstract and cut check) and
+``9b3f49b`` (chain tracers). The partition's layout and GDS are unchanged
+by them; its abstract and the top's layout change. Their runs follow.
