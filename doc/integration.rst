@@ -9,9 +9,12 @@ from its east edge. It contains eight hardened copies of one partition,
 behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
 structure in the *Kilim-DPU specification*.
 
-Figures measured on a layout name the run that made them. The released
-layouts are those judged by the sign-off runs of release 1.0: |top run|,
-|partition run|, |eco run| and |eco top run|.
+Figures measured on a layout name the run that made them. Release 1.1 is
+not signed off yet (``runs/release-1.1.rst``). Its figures come from the
+sign-off runs named |partition run|, |eco run| and |top run|; the top's run
+is of the working tree at commit ``9b3f49b``, after the release run found
+one DRC marker on the top's first layout and the top was routed again. The
+revision-2 top has had no whole sign-off run in release 1.1.
 
 Outline and pins
 ----------------
@@ -107,8 +110,8 @@ are bounded to one core period and have no hold check, because each passes
 a two-flop synchronizer or the apply handshake.
 
 In |top run| sign-off's ``sdc`` and ``constrained`` checks pass, with a worst
-setup slack of +89.4 ps at the slow corner and a worst hold slack of
-+13.2 ps at the fast corner.
+setup slack of +88.4 ps at the slow corner and a worst hold slack of
++13.6 ps at the fast corner.
 
 Clock
 -----
@@ -130,6 +133,19 @@ and then sizes the trunk and channel buffers by timing on the extracted
 routes, so that the partitions' registers lie about 5 ps after the top's
 mean (run record kilim_dpu-08).
 
+Inside each partition the 17 memories take their clocks through clock gates
+of their own: a bin memory's read clock is gated by its read enable and its
+write clock by its write enable, and the background memory's clock by its
+access enable. These are the enables that each memory samples at the same
+edge, so the function is that of release 1.0; the gates pass every edge while
+``scan_en`` is high. The partition's tree clocks each such gate earlier than
+a register, so that the memories' clock pins stay near the registers' mean
+arrival (within -4.9 to +5.9 ps of it on the clock stage's estimate) and the
+gate's delay falls in the enable path, which the clock-gating checks time
+(run record depth_partition-09). The partition's insertion delay in its
+slow timing view rose from 185.6 ps in release 1.0 to 195.9 ps, and the top's
+trunks were balanced again against it.
+
 The figures below are at the slow corner.
 
 .. list-table::
@@ -139,25 +155,25 @@ The figures below are at the slow corner.
      - Value
      - Source
    * - Insertion delay from the ``clk`` pin to the top's 6,076 registers
-     - 363.8 ps least, 374.5 ps mean, 392.2 ps most
+     - 382.6 ps least, 388.3 ps mean, 393.7 ps most
      - |top run|, final stage
    * - Spread of the top's registers
-     - 28.4 ps
+     - 11.1 ps
      - |top run|, final stage
    * - ``clk`` pin to the partitions' clock pins
-     - 193.2 to 194.5 ps
+     - 194.7 to 197.2 ps
      - |top run|, final stage
    * - Partition's own insertion delay, from its timing view
-     - 185.6 ps
+     - 195.9 ps
      - *Kilim-DPU specification*, section Clock structure
    * - ``clk`` pin to the partitions' registers
-     - about 378.8 to 380.1 ps, 4.3 to 5.6 ps after the top's mean
+     - about 390.6 to 393.1 ps, 2.3 to 4.8 ps after the top's mean
      - |top run|, final stage
    * - Skew across both levels, earliest to latest ``clk`` register
-     - 28.4 ps, against the project's own bound of 30 ps
-     - own checks of the release run
+     - 27.6 ps, against the project's own bound of 30 ps
+     - own checks at ``9b3f49b``
    * - Insertion delay from the ``reg_clk`` pin to its 214 registers
-     - 135.4 ps least, 140.4 ps mean, 142.6 ps most (spread 7.2 ps)
+     - 128.1 ps least, 132.6 ps mean, 134.1 ps most (spread 6.0 ps)
      - |top run|, final stage
 
 The port budgets count from the mean arrival at the top's registers, not from
@@ -168,8 +184,8 @@ depth-frame writer to the east. Any difference from that comes out of the
 budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
-parasitics of both, passes with setup +15.7 ps at the slow corner and hold
-+13.0 ps at the fast corner in ``func`` (own checks of the release run).
+parasitics of both, passes with setup +23.4 ps at the slow corner and hold
++12.7 ps at the fast corner in ``func`` (own checks at ``9b3f49b``).
 
 Latency
 -------
@@ -319,10 +335,49 @@ around the background memory.
 Power
 -----
 
-The block draws 1,461.7 mW on the bench's workload (sign-off power,
-|top run|), about 8.3 W/mm2 (*Kilim-DPU specification*, section Power). Each
-partition draws 179.8 mW (|partition run|), about 0.26 A a rail at the
-typical corner's 0.7 V.
+The block draws 551.1 mW on the bench's workload (sign-off power,
+|top run|), about 3.1 W/mm2 (*Kilim-DPU specification*, section Power). Each
+partition draws 66.1 mW (|partition run|), about 0.094 A a rail at the
+typical corner's 0.7 V. Release 1.0 drew 1,461.7 mW and 179.8 mW on the same
+workload; release 1.1 gates each memory's clocks by its enables (see
+`Clock`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the partition's power (mW)
+     - Release 1.0
+     - Release 1.1
+   * - Macros, of which 41.2 mW are the fixed per-macro figures
+     - 163.3
+     - 50.0
+   * - Combinational logic
+     - 8.1
+     - 8.2
+   * - Sequential cells
+     - 5.3
+     - 5.4
+   * - Clock tree
+     - 3.1
+     - 2.5
+   * - Leakage, within the above
+     - 2.3
+     - 2.3
+   * - Total
+     - 179.8
+     - 66.1
+
+These are estimates, and a chip's power budget should take them as such.
+The memories have typical-only models, whose Liberty charges 1.345 pJ for
+every edge at ``rclk`` and ``wclk`` whether or not the memory is enabled, and
+the fixed 2.5 mW a bin memory and 1.2 mW for the background memory that the
+drop limit assumes are added on top (41.2 mW a partition). Almost all of the
+saving, 113.3 of 113.7 mW a partition, is those models' charge for edges that
+the gates now hold back. A compiled memory charges little for an edge while
+it is disabled, so with compiled memories both releases would draw far less
+in the macros, and the gates would keep only the clock tree's load at the
+macro pins (the partition's clock-tree power fell by 0.6 mW) and the
+memory's own clock input, which these models do not give apart.
 
 Supply enters only from bumps on M9, given as hybrid bonds to the sensor
 die. The grid stage writes the bump array that sign-off and the own drop
@@ -370,24 +425,24 @@ The static drop limit of 3% a rail is shared as 0.8% for the partition and
      - Source
    * - Partition
      - 0.8%
-     - 0.47%
-     - 0.43%
+     - 0.46%
+     - 0.55%
      - sign-off ``ir``, |partition run|
    * - Top grid
      - 2.2%
-     - 1.22%
-     - 1.04%
+     - 0.85%
+     - 0.66%
      - sign-off ``ir``, |top run|
    * - Top grid, own cross-check
      - 2.2%
-     - 1.56%
-     - 1.59%
-     - own check ``make top-ir``, release run
+     - 0.97%
+     - 0.80%
+     - own check ``make top-ir``, at ``9b3f49b``
    * - Both levels
      - 3%
-     - 2.03%
-     - 2.02%
-     - own check ``make targets-ir``, release run
+     - 1.43%
+     - 1.35%
+     - own check ``make targets-ir``, at ``9b3f49b``
 
 Sign-off's ``ir`` check ties a hardened partition's current to the centre
 of each rectangle of its supply pins. The partition's abstract therefore
@@ -432,10 +487,15 @@ its input inverted.
      - top, ``reg_clk`` domain
      - ``reg_clk``
 
+Every clock gate, the memories' 33 a partition included, takes ``scan_en``
+as its test enable, so in ``scan_shift`` every memory sees every shift edge,
+as in release 1.0, and reads or writes only where its own enable is high.
+No memory is on a chain.
+
 In revision 1 each partition chain holds 889 or 890 flip-flops, and the
 top's four chains hold from 214 to 2,026 each. The own scan-shift check read
 these lengths from the stitch logs of |partition run| and |top run| and
-shifted 2,058 cycles through every chain (own checks of the release run).
+shifted 2,058 cycles through every chain (own checks at ``9b3f49b``).
 
 Revision-2 test patterns must come from revision 2's netlist. The ECO adds
 the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
@@ -475,7 +535,7 @@ is ready and armed. A reset of one domain alone leaves the other running.
 The reset pins carry no input delay. In ``func`` the path from each pin to
 its synchronizer is bounded to one period of its clock (740.7 ps and
 10 ns), with no hold check. In ``scan_shift`` they take the 4 ns budget of
-every other port. In the own checks of the release run the reset check started the
+every other port. In the own checks at ``9b3f49b`` the reset check started the
 netlists from all X, held both resets at their minimum length in the
 power-up order, and read ``STATUS`` as 0x2, which is ``CONFIG_LOST`` alone.
 
@@ -503,7 +563,7 @@ sample register, so that forwarding, write-back and emission need no change
      - ECO on the routed partition: an ``AND2x2`` at each of the 64
        ``copy_x`` inputs, an ``AO22x2`` at each of the 32
        ``u_background.update`` inputs, the flip-flop ``u_entry.burst_sat``
-       and buffers, 149 cells added and none moved (|eco run|), against a
+       and buffers, 126 cells added and none moved (|eco run|), against a
        limit of 250
    * - Top netlist and layout, pins, outline, clock tree
      - as built in |top run|
@@ -512,24 +572,26 @@ sample register, so that forwarding, write-back and emission need no change
        are the same file by sha256 (``make eco-top-same``)
    * - Partition scan chain 0
      - see `Scan`_
-     - one flip-flop longer, by the ECO's insertion (not measured by the
-       shift check)
+     - one flip-flop longer, by the ECO's insertion; the own revision-2
+       shift check (``make scan-shift-rev2``) shifts 890 bits through it
    * - Latency
      - 11 cycles
      - 11 cycles
    * - Partition setup and hold at sign-off
-     - +26.9 ps and +12.5 ps (|partition run|)
-     - +12.9 ps and +12.5 ps (|eco run|)
+     - +30.7 ps and +12.5 ps (|partition run|)
+     - +12.2 ps and +12.5 ps (|eco run|)
    * - Partition power, bench workload
      - see `Power`_
-     - 179.9 mW (|eco run|)
+     - 66.2 mW (|eco run|)
 
 What was run and what was not
 -----------------------------
 
-Release 1.0 was rebuilt from a clean checkout and judged by the sign-off
-command at both levels in both revisions, with the project's own checks
-after it (``runs/release-1.0.rst``).
+Release 1.1's release run rebuilt every level from a clean checkout and
+judged three of the four configurations before it was stopped; the top was
+then routed again and judged in the working tree, and the own checks ran
+there (``runs/release-1.1.rst``, ``runs/own-checks.rst``). Release 1.0's
+record is ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -539,30 +601,39 @@ after it (``runs/release-1.0.rst``).
      - Revision 2
    * - Partition, full sign-off
      - passed, 29 checks (|partition run|)
-     - passed, 30 checks (|eco run|)
+     - 29 checks passed and ``faults`` failed on a scan-chain tracer of the
+       project's (|eco run|); mended, and ``faults`` alone passes since
    * - Top, full sign-off
-     - passed, 29 checks (|top run|)
-     - passed, 30 checks (|eco top run|)
+     - passed, 29 checks (|top run|); the release run's own top run failed
+       ``drc`` with one marker on the first layout
+     - not run in release 1.1
    * - Equivalence of the layout netlists with the RTL
      - both levels (own checks)
      - partition against the patched RTL (``make eco-equiv``)
-   * - Scan shift, reset from all X, flat timing of both levels
+   * - Scan shift, reset from all X
      - passed (own checks)
-     - not run, since the top's layout is revision 1's
+     - passed, with the revision-2 partition in the revision-1 top
+       (``make own-checks-rev2``)
+   * - Flat timing of both levels
+     - passed (own checks)
+     - not run
    * - Top's static drop by the own cross-check
      - passed (``make top-ir``)
-     - passed (``make top-ir-rev2``)
+     - not run
 
 The following was not run or not checked:
 
 - No simulation with back-annotated delays was run. The own scan and reset
   simulations are zero-delay.
-- The scan capture cycle and test-mode behaviour were not simulated, and
-  the scan shift of revision 2's chain 0 was not run.
-- DRC was judged on sampled windows: 36 of the partition's 152 in each of
-  four draws (the partition's run record depth_partition-08), and 368 of
-  the top's 1,836 in each top run, all clean. Antenna rules do not exist
-  for ASAP7.
+- The scan capture cycle and test-mode behaviour were not simulated.
+- DRC was judged on sampled windows: 36 of the partition's 152 and 368 of
+  the top's 1,836 in each run. On release 1.1's first top layout the
+  release run's draw and a second one (``--seed 2``) each found the same
+  marker, a via of the top 24 nm from a via inside a partition at a pin;
+  the partition's abstract now gives the top its cuts near the edges, and
+  the own check ``make boundary-cuts`` measures every pair of a top cut and
+  a partition cut on the whole die (``runs/release-1.1.rst``). Antenna
+  rules do not exist for ASAP7.
 - Paths through the memories are timed on their typical view only, with
   their delays derated by 10% in place of 5%.
 - The equivalence check compares the functional mode only. Clock domain
@@ -574,13 +645,14 @@ The following was not run or not checked:
   ``fw_clear`` and a write-back pixel loaded a cycle early) change
   registers that no port shows. The benches' checks inside the lanes kill
   the three partition mutants that no port shows, but they run only in the
-  project's own bench runs, not in sign-off's (run record *Mutants that
-  survive the bench*).
+  project's own bench runs, not in sign-off's. A fourth partition mutant,
+  the test enable inverted at one memory's read-clock gate, changes only
+  how often that memory is clocked, not what it reads or stores, and
+  survives every bench (run record *Mutants that survive the bench*).
 
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |top run| replace:: release 1.0, kilim_dpu
-.. |partition run| replace:: release 1.0, depth_partition
-.. |eco run| replace:: release 1.0, depth_partition_rev2
-.. |eco top run| replace:: release 1.0, kilim_dpu_rev2
+.. |top run| replace:: kilim_dpu at 9b3f49b
+.. |partition run| replace:: release-1.1 run, depth_partition
+.. |eco run| replace:: release-1.1 run, depth_partition_rev2

@@ -18,9 +18,13 @@ stale row (``scripts/pending.py``, with its unit tests in
 Latest run
 ----------
 
-The latest run is that of release 1.0 (``runs/release-1.0.rst``): ``make
-signoff`` in a clean checkout of commit ``31fe7b3``, on the routed ``final``
-databases of both levels that its sign-off runs judged, after those runs.
+The latest run is of the working tree at ``9b3f49b`` (``make own-checks
+own-checks-rev2 eco-equiv eco-top-same``), on the routed ``final``
+databases of release 1.1: the partition as the release-1.1 run built it
+(its DEF has the same sha256), and the top routed again with the
+partition's cut obstructions (``runs/release-1.1.rst``). The release run
+itself was stopped before its own checks. Release 1.0's own checks are in
+``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -44,21 +48,55 @@ databases of both levels that its sign-off runs judged, after those runs.
      - ``STATUS`` reads 0x2 after both resets, from all X
    * - ``flat-timing``
      - PASS
-     - func: setup +15.7 ps at SS, hold +13.0 ps at FF; scan_shift: hold
-       +35.9 ps at SS and +13.0 ps at FF
+     - func: setup +23.4 ps at SS, hold +12.7 ps at FF; scan_shift: hold
+       +35.8 ps at SS and +12.7 ps at FF
    * - ``targets``
      - PASS
-     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 14.2% / 4.1% /
-       12.9%; clock skew across the levels 28.4 ps against the own bound of
+     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 18.2% / 2.4% /
+       16.3%; clock skew across the levels 27.6 ps against the own bound of
        30 ps
+   * - ``boundary-cuts``, ``boundary-cuts-rev2``
+     - PASS
+     - no top cut closer to a partition cut than the deck allows, on V1 to
+       V6 over the whole die, in both revisions' tops
+   * - ``scan-shift-rev2``, ``reset-xcheck-rev2``
+     - PASS
+     - the revision-2 partition in the revision-1 top: partition chain 0 of
+       890 flops (889 and the ECO's flip-flop), 36 top chains; ``STATUS``
+       0x2 from all X
+   * - ``eco-equiv``, ``eco-top-same``
+     - PASS
+     - the ECO netlist equivalent to the patched RTL; the two tops' DEFs
+       the same file
    * - ``top-ir`` and ``targets-ir``
      - PASS
-     - top grid 1.56% (VDD) and 1.59% (VSS) against 2.2%; with the
-       partition's own 0.47% and 0.43%, 2.03% and 2.02% against 3%
-   * - ``top-ir-rev2``, ``eco-equiv``, ``eco-top-same``
-     - PASS
-     - revision-2 top grid 1.56% and 1.59%; the ECO netlist equivalent to
-       the patched RTL; the two tops' DEFs the same file
+     - top grid 0.97% (VDD) and 0.80% (VSS) against 2.2%; with the
+       partition's own 0.46% and 0.55%, 1.43% and 1.35% against 3% (after
+       the top's sign-off run at ``9b3f49b``)
+
+Revision 2's shift check takes the chain lengths from the revision-1
+stitch log and adds the ECO's flip-flop with ``--added 0:1``. Without it,
+on the same netlist, the check failed as it should:
+
+.. code-block:: text
+
+   scan: chain 0, 889 flops, FAIL: 0 outputs known too early, 20 wrong from cycle 889
+   SCAN FAIL
+
+Top-to-partition cut spacing
+----------------------------
+
+Sign-off's DRC samples windows (368 of the top's 1,836), and the release-1.1
+run found a top V4 24 nm from a partition V4 in one of them. ``make
+boundary-cuts`` (``scripts/check_boundary_cuts.py``, in KLayout) takes every
+cut of V1 to V6 from the merged top GDS, split into the top's own and those
+inside the eight partition copies, and measures the spacing between the two
+sets only, on the whole die: 33 nm on V4 and V5 and 45 nm on V6
+(Euclidean), 18 nm on V1 to V3 (projection; the deck's 27 nm for cuts that
+are not aligned is not applied). On the release-1.1 run's GDS it failed
+with the one pair that sign-off found (``1 pairs closer than 33 nm; first
+at (146.700, 87.588)``, ``CUTS FAIL``); spacing within one level is left to
+that level's router and DRC.
 
 Revision-2 top: the same layout
 -------------------------------

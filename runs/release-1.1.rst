@@ -154,4 +154,54 @@ After the fixes
 
 The fixes are commits ``a4c8b61`` (abstract and cut check) and
 ``9b3f49b`` (chain tracers). The partition's layout and GDS are unchanged
-by them; its abstract and the top's layout change. Their runs follow.
+by them (the same sha256 as in the release run); its abstract and the
+top's layout change. In the working tree at ``9b3f49b``, one run at a time
+with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS depth_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  power        4 of 4 items passed, 3081 s
+   PASS  drc          3 of 3 items passed, 3210 s
+   PASS  ir           2 of 2 items passed, 4269 s
+   PASS  routing      6 of 6 items passed, 5145 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS kilim_dpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top routed again has the figures of the release run's top: setup
++88.4 ps, hold +13.6 ps, 551.1 mW (macros 528.9, clock tree 5.0), drop
+0.85% and 0.66%. The revision-2 partition's fault check alone (``--only
+faults``) passed on the ECO layout. The own checks of both revisions, the
+ECO's equivalence and the two tops' comparison passed there too
+(``runs/own-checks.rst``), among them ``make boundary-cuts`` with no pair
+on the new top, and ``make targets-ir`` at 1.43% and 1.35% across both
+levels. ``runs/signoff.csv`` holds the two rows of these runs; the
+revision-2 rows are still release 1.0's.
+
+Not run in this release's time: whole sign-off runs of the revision-2
+partition and the revision-2 top at the mended commit, a second DRC draw
+on the new top layout, and the hand-off views of release 1.1, which are
+to come from the next release run. ``runs/handoff-views.rst`` still lists
+release 1.0's views.
+
+Before and after
+----------------
+
+Clock gates: 45 a partition (12 in release 1.0, 33 added at the memories),
+none at the top. The power of the partition by part, in mW, release 1.0
+and 1.1: macros 163.3 and 50.0, combinational 8.1 and 8.2, sequential 5.3
+and 5.4, clock tree 3.1 and 2.5, leakage within these 2.3 and 2.3; at the
+top 1,461.7 and 551.1 with macros 1,438.4 and 528.9. Placed cells in the
+partition 30,569 and 31,273, in the revision-2 partition 30,718 and 31,399.
+``scripts/release_compare.py`` writes this table for all four
+configurations from two build trees; it needs the revision-2 top's report,
+which this run did not give, so the table waits for the next release run.
+
+The memory figures are estimates on the memories' typical-only models,
+which charge 1.345 pJ for every edge at ``rclk`` and ``wclk`` whether or not
+the memory is enabled. Almost all of the saving, 113.3 of 113.7 mW a
+partition, is those models' charge for edges that the gates now hold back.
+A compiled memory charges little for an edge while it is disabled, so with
+one the gates would keep mostly the clock tree's load at the macro pins
+(the partition's clock-tree power fell by 0.6 mW) and the memory's own
+clock input, which these models do not give apart.

@@ -212,3 +212,37 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 182.6 x 72.6 um core, 45 clock gates
+   * - release 1.1, depth_partition
+     - release run of ``91e2883``, full sign-off passed
+     - +30.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 182.6 x 72.6 um core, 66.1 mW
+   * - release 1.1, kilim_dpu
+     - the same run: 28 passed, ``drc`` failed on one V4 marker at a
+       partition pin
+     - +88.4
+     - 0
+     - +13.6
+     - 0
+     - 1
+     - 530.9 x 331.8 um, 551.1 mW
+   * - release 1.1, depth_partition_rev2
+     - the same run: 29 passed, ``faults`` failed on the chain tracer
+     - +12.2
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 126 cells added, 66.2 mW
+   * - kilim_dpu-09
+     - top routed again with the partition's cut obstructions, full
+       sign-off at ``9b3f49b`` passed
+     - +88.4
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 530.9 x 331.8 um, 551.1 mW

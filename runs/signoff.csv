@@ -1,18 +1,18 @@
 name,figure,value
 depth_partition,bench_latency_cycles,11
 depth_partition,bench_samples_per_cycle,4
-depth_partition,cell_area_um2,4066.81
+depth_partition,cell_area_um2,4131.18
 depth_partition,core_area_um2,13260.3
 depth_partition,die_area_um2,13537.1
 depth_partition,excepted_endpoints,0
 depth_partition,exceptions,1
-depth_partition,hold_slack_ns,0.012528
+depth_partition,hold_slack_ns,0.012542
 depth_partition,period_ns,0.7407
-depth_partition,power_mw,179.802
-depth_partition,setup_slack_ns,0.02685
-depth_partition,synth_cells,23303
-depth_partition,timed_endpoints,18032
-depth_partition,wire_length_um,279712
+depth_partition,power_mw,66.1087
+depth_partition,setup_slack_ns,0.030746
+depth_partition,synth_cells,23413
+depth_partition,timed_endpoints,18098
+depth_partition,wire_length_um,282207
 depth_partition_rev2,bench_latency_cycles,11
 depth_partition_rev2,bench_samples_per_cycle,4
 depth_partition_rev2,cell_area_um2,4081.77
@@ -30,19 +30,19 @@ depth_partition_rev2,timed_endpoints,18036
 depth_partition_rev2,wire_length_um,280666
 kilim_dpu,bench_latency_cycles,11
 kilim_dpu,bench_samples_per_cycle,4
-kilim_dpu,cell_area_um2,4836.65
+kilim_dpu,cell_area_um2,4688.07
 kilim_dpu,core_area_um2,174319
 kilim_dpu,die_area_um2,176178
 kilim_dpu,excepted_endpoints,680
 kilim_dpu,exceptions,10
-kilim_dpu,hold_slack_ns,0.013151
+kilim_dpu,hold_slack_ns,0.013641
 kilim_dpu,max_delays_ns,10.7407
 kilim_dpu,period_ns,0.7407
-kilim_dpu,power_mw,1461.68
-kilim_dpu,setup_slack_ns,0.089442
-kilim_dpu,synth_cells,22149
+kilim_dpu,power_mw,551.114
+kilim_dpu,setup_slack_ns,0.088392
+kilim_dpu,synth_cells,22101
 kilim_dpu,timed_endpoints,34280
-kilim_dpu,wire_length_um,268832
+kilim_dpu,wire_length_um,272748
 kilim_dpu_rev2,bench_latency_cycles,11
 kilim_dpu_rev2,bench_samples_per_cycle,4
 kilim_dpu_rev2,cell_area_um2,4836.65
