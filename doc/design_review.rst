@@ -170,7 +170,10 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
      - The saving is given as an estimate on the typical-only models, with
        what a compiled memory would keep of it (the clock tree's load at the
        macro pins and the memory's own clock input).
-     - the release-1.1 power record
+     - the release-1.1 power record; the memory clock check of ``make
+       bench``, which fails a run if a macro's clock pin sees an edge that
+       its enable and ``scan_en`` do not allow, and prints the share of
+       edges that reach the macros
    * - R16
      - The plan's power density of the macros was stale: the 41.2 mW that
        the drop limit assumes for the partition's macros (2.5 mW a 128x64

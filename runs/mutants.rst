@@ -220,11 +220,28 @@ trace it, the test enable of every bin memory's read gate was inverted by
 hand in a copy of the RTL at ``15c4007`` (a superset of the mutant, 16 gates
 in place of one) and the ten bench runs of ``make bench`` were run on it,
 internal checks built: all ten passed. The internal checks watch the
-memories' enables, not their clock pins, and the bench is locked, so no
-check was added. The mutant stays listed as a survivor that only a
-measurement of clock activity at the memory pins could kill; sign-off's
-``power`` check sees such activity but judges the total against its goal
-only.
+memories' enables, not their clock pins, and the bench is locked, so the
+check that kills it stands outside the bench: ``make bench`` now also
+builds ``tests/checks/memory_clock_check.sv``, which is bound into every
+memory wrapper and counts, at every falling edge of the core clock, the
+rising edges at each of the macro's clock pins against the rising edges
+that found the memory's enable or ``scan_en`` high. Every run of both
+revisions passes with it on the RTL as committed. On the same superset
+mutation (the read gates' test enable inverted in ``bin_ram``, in a copy of
+the RTL at ``90a02c5``), the workload run and the random run of seed 2
+failed at the first clock edge::
+
+   BENCH FAIL at core clock edge 1: kilim_dpu_tb.dut.u_partition0.g_lane[0].u_lane.g_memory[0].u_bin_ram.u_read_clock_check: 1 edges at the macro's clock pin, 0 allowed by its enable and scan_en
+
+The check reports each memory clock on its own, so mutant 3's single gate
+fails it the same way; the single-gate mutation itself was not applied by
+hand. Sign-off's bench does not build the check, so the command's list
+still names mutant 3.
+
+The check also prints the share of core clock edges that reach the
+macros. In the workload run of ``make bench`` at ``90a02c5`` with the check
+(the whole run, configuration included): bin memories' read clocks 4.14%,
+write clocks 5.52%, background memories 24.40%.
 
 Earlier runs
 ------------

@@ -35,7 +35,8 @@ itself was stopped before its own checks. Release 1.0's own checks are in
    * - ``bench``
      - PASS
      - ten runs of each revision, with the checks inside the lanes and
-       tables
+       tables (the memory clock check, added after ``90a02c5``, is
+       recorded in ``runs/mutants.rst``)
    * - ``equiv-partition``, ``equiv-top``
      - PASS
      - both layout netlists equivalent to the RTL

@@ -49,13 +49,14 @@ elif [[ $revision != 1 ]]; then
   runs=("${runs[@]/%/ +rev=$revision}")
 fi
 
-# Build the two-state bench with the checks inside the lanes and tables
+# Build the two-state bench with the checks inside the lanes and tables, and the memory clock check
 # Sign-off builds the bench without them, because its netlist runs have no such hierarchy.
 if [[ $four_state == 0 ]]; then
-  echo "building the testbench with Verilator and the internal checks"
+  echo "building the testbench with Verilator, the internal checks and the memory clock check"
   verilator --binary --timing -j 4 --top-module kilim_dpu_tb -Mdir "$build/verilator" -o Vkilim_dpu_tb \
     +define+KILIM_INTERNAL_CHECKS \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -f "$files" > "$build/verilator.log" 2>&1 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -f "$files" tests/checks/memory_clock_check.sv \
+    > "$build/verilator.log" 2>&1 \
     || { tail -20 "$build/verilator.log"; echo "build failed"; exit 1; }
 else
   echo "running the testbench in the four-state simulator"
