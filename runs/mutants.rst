@@ -118,6 +118,25 @@ on the revision-2 RTL that the ECO patch gives, in Verilator. The workload
 and reset runs also pass in the four-state simulator, where mutants 7
 and 93 fail as in Verilator.
 
+Mutant 110
+----------
+
+This is reasoning on ``depth_lane``, not a proof or a run. The lane loads
+``written_pixel`` from ``sum_pixel`` at the edge that ends a cycle with
+``finish`` high, and ``match_written`` reads it only in the next cycle,
+while ``written_valid`` (``finish`` registered) is high. The mutant loads
+it at every edge where ``finish`` is low instead, so in that cycle it holds
+``sum_pixel`` as it stood one edge earlier, before the fourth position
+reached the sum stage. ``sum_pixel`` changes only when a position enters
+the stage, and a burst's four positions carry one pixel, so one edge
+earlier it held the third position of the same burst and the two values
+agree. They differ only where a fourth position enters the sum stage
+straight after a different pixel, which no sequence of whole bursts gives.
+A core reset that cuts a burst clears the stages' valid bits, and the
+random reset runs of the bench did not reach a difference either. The
+mutant is therefore taken as equivalent in the states that the bench
+reaches; no check watches ``written_pixel``, and none was added.
+
 Mutant 101
 ----------
 
