@@ -219,16 +219,17 @@ Release 1.1
 -----------
 
 The memories' clock gates add RTL, so the command draws its mutants anew.
-In the partition's run of the release-1.1 run (and the same in the working
-run at ``f000589``) the survivors are 3, 7, 29 and 93 (all 90.0%, control
+In the partition's runs of both revisions in the release run of
+``90a02c5`` (and the same in the first release run and in the working run
+at ``f000589``) the survivors are 3, 7, 29 and 93 (all 90.0%, control
 95.0%, 85.0% by the design's own bench alone), with 4 set aside by rule.
 7 and 93 are the mutants of the same names above. 29 is the change that
 was numbered 28 above (``copy_valid`` inverted in ``in_valid ||
 copy_valid``, lane 2), at the same line of unchanged RTL; it was not
 applied by hand again, so its kill by the internal checks rests on the
 earlier trace of 28.
-The top's run keeps 94, 101, 103 and 110, with 9, 28 and 91 set aside by
-rule.
+The top's runs of both revisions keep 94, 101, 103 and 110, with 9, 28
+and 91 set aside by rule.
 
 Mutant 3 is new: ``scan_en`` inverted at the test enable of one memory's
 read-clock gate (memory 2 of lane 3). In ``func`` that gate then passes

@@ -18,12 +18,12 @@ stale row (``scripts/pending.py``, with its unit tests in
 Latest run
 ----------
 
-The latest run is of the working tree at ``9b3f49b`` (``make own-checks
-own-checks-rev2 eco-equiv eco-top-same``), on the routed ``final``
-databases of release 1.1: the partition as the release-1.1 run built it
-(its DEF has the same sha256), and the top routed again with the
-partition's cut obstructions (``runs/release-1.1.rst``). The release run
-itself was stopped before its own checks. Release 1.0's own checks are in
+The latest run is the release-1.1 run's (``make eco-equiv eco-top-same
+own-checks own-checks-rev2 targets-ir top-ir-rev2`` at the end of ``make
+signoff``, in a clean checkout of ``90a02c5``), on the routed ``final``
+databases that the run built and judged (``runs/release-1.1.rst``). Every
+figure below was the same in the working tree's run at ``9b3f49b``, on the
+same partition layout and a top routed with the same abstract. Release 1.0's own checks are in
 ``runs/release-1.0.rst``.
 
 .. list-table::
@@ -73,7 +73,7 @@ itself was stopped before its own checks. Release 1.0's own checks are in
      - PASS
      - top grid 0.97% (VDD) and 0.80% (VSS) against 2.2%; with the
        partition's own 0.46% and 0.55%, 1.43% and 1.35% against 3% (after
-       the top's sign-off run at ``9b3f49b``)
+       the top's sign-off run of the release-1.1 run)
 
 Revision 2's shift check takes the chain lengths from the revision-1
 stitch log and adds the ECO's flip-flop with ``--added 0:1``. Without it,

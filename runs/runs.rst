@@ -246,3 +246,12 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 530.9 x 331.8 um, 551.1 mW
+   * - release 1.1, all four configurations
+     - release run of ``90a02c5``: ``SIGNOFF PASS`` at both levels of both
+       revisions, own checks passed; top's DRC passed in a second draw
+     - +30.7 / +88.4 / +12.2 / +88.4
+     - 0
+     - +12.5 / +13.6 / +12.5 / +13.6
+     - 0
+     - 0
+     - 66.1 / 551.1 / 66.2 / 551.5 mW

@@ -15,19 +15,19 @@ depth_partition,timed_endpoints,18098
 depth_partition,wire_length_um,282207
 depth_partition_rev2,bench_latency_cycles,11
 depth_partition_rev2,bench_samples_per_cycle,4
-depth_partition_rev2,cell_area_um2,4081.77
+depth_partition_rev2,cell_area_um2,4144.2
 depth_partition_rev2,core_area_um2,13260.3
 depth_partition_rev2,die_area_um2,13537.1
-depth_partition_rev2,eco_cells,149
+depth_partition_rev2,eco_cells,126
 depth_partition_rev2,excepted_endpoints,0
 depth_partition_rev2,exceptions,1
-depth_partition_rev2,hold_slack_ns,0.012528
+depth_partition_rev2,hold_slack_ns,0.012542
 depth_partition_rev2,period_ns,0.7407
-depth_partition_rev2,power_mw,179.857
-depth_partition_rev2,setup_slack_ns,0.012858
-depth_partition_rev2,synth_cells,23409
-depth_partition_rev2,timed_endpoints,18036
-depth_partition_rev2,wire_length_um,280666
+depth_partition_rev2,power_mw,66.1577
+depth_partition_rev2,setup_slack_ns,0.012232
+depth_partition_rev2,synth_cells,23427
+depth_partition_rev2,timed_endpoints,18102
+depth_partition_rev2,wire_length_um,283016
 kilim_dpu,bench_latency_cycles,11
 kilim_dpu,bench_samples_per_cycle,4
 kilim_dpu,cell_area_um2,4688.07
@@ -45,17 +45,17 @@ kilim_dpu,timed_endpoints,34280
 kilim_dpu,wire_length_um,272748
 kilim_dpu_rev2,bench_latency_cycles,11
 kilim_dpu_rev2,bench_samples_per_cycle,4
-kilim_dpu_rev2,cell_area_um2,4836.65
+kilim_dpu_rev2,cell_area_um2,4688.07
 kilim_dpu_rev2,core_area_um2,174319
 kilim_dpu_rev2,die_area_um2,176178
 kilim_dpu_rev2,eco_cells,0
 kilim_dpu_rev2,excepted_endpoints,680
 kilim_dpu_rev2,exceptions,10
-kilim_dpu_rev2,hold_slack_ns,0.013151
+kilim_dpu_rev2,hold_slack_ns,0.013641
 kilim_dpu_rev2,max_delays_ns,10.7407
 kilim_dpu_rev2,period_ns,0.7407
-kilim_dpu_rev2,power_mw,1462.12
-kilim_dpu_rev2,setup_slack_ns,0.089442
-kilim_dpu_rev2,synth_cells,22149
+kilim_dpu_rev2,power_mw,551.506
+kilim_dpu_rev2,setup_slack_ns,0.088392
+kilim_dpu_rev2,synth_cells,22101
 kilim_dpu_rev2,timed_endpoints,34280
-kilim_dpu_rev2,wire_length_um,268832
+kilim_dpu_rev2,wire_length_um,272748
