@@ -10,11 +10,11 @@ behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
 structure in the *Kilim-DPU specification*.
 
 Figures measured on a layout name the run that made them. Release 1.1 is
-not signed off yet (``runs/release-1.1.rst``). Its figures come from the
-sign-off runs named |partition run|, |eco run| and |top run|; the top's run
-is of the working tree at commit ``9b3f49b``, after the release run found
-one DRC marker on the top's first layout and the top was routed again. The
-revision-2 top has had no whole sign-off run in release 1.1.
+signed off: its release run, a clean checkout of commit ``90a02c5``, gave
+``SIGNOFF PASS`` at every level of both revisions, and every own check
+passed (``runs/release-1.1.rst``). The figures come from that run's
+sign-off runs, named |partition run|, |top run|, |eco run| and |eco top
+run|, and from its own checks.
 
 Outline and pins
 ----------------
@@ -171,7 +171,7 @@ The figures below are at the slow corner.
      - |top run|, final stage
    * - Skew across both levels, earliest to latest ``clk`` register
      - 27.6 ps, against the project's own bound of 30 ps
-     - own checks at ``9b3f49b``
+     - own checks of the release-1.1 run
    * - Insertion delay from the ``reg_clk`` pin to its 214 registers
      - 128.1 ps least, 132.6 ps mean, 134.1 ps most (spread 6.0 ps)
      - |top run|, final stage
@@ -185,7 +185,7 @@ budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
 parasitics of both, passes with setup +23.4 ps at the slow corner and hold
-+12.7 ps at the fast corner in ``func`` (own checks at ``9b3f49b``).
++12.7 ps at the fast corner in ``func`` (own checks of the release-1.1 run).
 
 Latency
 -------
@@ -437,12 +437,12 @@ The static drop limit of 3% a rail is shared as 0.8% for the partition and
      - 2.2%
      - 0.97%
      - 0.80%
-     - own check ``make top-ir``, at ``9b3f49b``
+     - own check ``make top-ir``, release-1.1 run
    * - Both levels
      - 3%
      - 1.43%
      - 1.35%
-     - own check ``make targets-ir``, at ``9b3f49b``
+     - own check ``make targets-ir``, release-1.1 run
 
 Sign-off's ``ir`` check ties a hardened partition's current to the centre
 of each rectangle of its supply pins. The partition's abstract therefore
@@ -495,7 +495,7 @@ No memory is on a chain.
 In revision 1 each partition chain holds 889 or 890 flip-flops, and the
 top's four chains hold from 214 to 2,026 each. The own scan-shift check read
 these lengths from the stitch logs of |partition run| and |top run| and
-shifted 2,058 cycles through every chain (own checks at ``9b3f49b``).
+shifted 2,058 cycles through every chain (own checks of the release-1.1 run).
 
 Revision-2 test patterns must come from revision 2's netlist. The ECO adds
 the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
@@ -535,7 +535,7 @@ is ready and armed. A reset of one domain alone leaves the other running.
 The reset pins carry no input delay. In ``func`` the path from each pin to
 its synchronizer is bounded to one period of its clock (740.7 ps and
 10 ns), with no hold check. In ``scan_shift`` they take the 4 ns budget of
-every other port. In the own checks at ``9b3f49b`` the reset check started the
+every other port. In the own checks of the release-1.1 run the reset check started the
 netlists from all X, held both resets at their minimum length in the
 power-up order, and read ``STATUS`` as 0x2, which is ``CONFIG_LOST`` alone.
 
@@ -583,15 +583,17 @@ sample register, so that forwarding, write-back and emission need no change
    * - Partition power, bench workload
      - see `Power`_
      - 66.2 mW (|eco run|)
+   * - Block power, bench workload
+     - 551.1 mW (|top run|)
+     - 551.5 mW (|eco top run|)
 
 What was run and what was not
 -----------------------------
 
-Release 1.1's release run rebuilt every level from a clean checkout and
-judged three of the four configurations before it was stopped; the top was
-then routed again and judged in the working tree, and the own checks ran
-there (``runs/release-1.1.rst``, ``runs/own-checks.rst``). Release 1.0's
-record is ``runs/release-1.0.rst``.
+Release 1.1's release run rebuilt every level from a clean checkout of
+``90a02c5``, judged all four configurations and ran the own checks of both
+revisions (``runs/release-1.1.rst``). Release 1.0's record is
+``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -601,12 +603,10 @@ record is ``runs/release-1.0.rst``.
      - Revision 2
    * - Partition, full sign-off
      - passed, 29 checks (|partition run|)
-     - 29 checks passed and ``faults`` failed on a scan-chain tracer of the
-       project's (|eco run|); mended, and ``faults`` alone passes since
+     - passed, 30 checks (|eco run|)
    * - Top, full sign-off
-     - passed, 29 checks (|top run|); the release run's own top run failed
-       ``drc`` with one marker on the first layout
-     - not run in release 1.1
+     - passed, 29 checks (|top run|), and a second DRC draw (``--seed 2``)
+     - passed, 30 checks (|eco top run|)
    * - Equivalence of the layout netlists with the RTL
      - both levels (own checks)
      - partition against the patched RTL (``make eco-equiv``)
@@ -619,7 +619,7 @@ record is ``runs/release-1.0.rst``.
      - not run
    * - Top's static drop by the own cross-check
      - passed (``make top-ir``)
-     - not run
+     - passed (``make top-ir-rev2``), 0.97% and 0.80%
 
 The following was not run or not checked:
 
@@ -627,12 +627,13 @@ The following was not run or not checked:
   simulations are zero-delay.
 - The scan capture cycle and test-mode behaviour were not simulated.
 - DRC was judged on sampled windows: 36 of the partition's 152 and 368 of
-  the top's 1,836 in each run. On release 1.1's first top layout the
-  release run's draw and a second one (``--seed 2``) each found the same
-  marker, a via of the top 24 nm from a via inside a partition at a pin;
-  the partition's abstract now gives the top its cuts near the edges, and
-  the own check ``make boundary-cuts`` measures every pair of a top cut and
-  a partition cut on the whole die (``runs/release-1.1.rst``). Antenna
+  the top's 1,836 in each run. On the released top layout the release
+  run's draw and a second one (``--seed 2``) passed. On release 1.1's first
+  top layout both draws had found the same marker, a via of the top 24 nm
+  from a via inside a partition at a pin; the partition's abstract now
+  gives the top its cuts near the edges, and the own check ``make
+  boundary-cuts`` measures every pair of a top cut and a partition cut on
+  the whole die (``runs/release-1.1.rst``). Antenna
   rules do not exist for ASAP7.
 - Paths through the memories are timed on their typical view only, with
   their delays derated by 10% in place of 5%.
@@ -643,16 +644,21 @@ The following was not run or not checked:
   (``mul_partial_valid`` stuck in the twiddle engine) changes only frame 0,
   whose twiddles the Hann window makes zero, and two (a reset value of
   ``fw_clear`` and a write-back pixel loaded a cycle early) change
-  registers that no port shows. The benches' checks inside the lanes kill
-  the three partition mutants that no port shows, but they run only in the
+  registers that no port shows; the partition's own bench kills the first
+  of these at the partition, and the second is taken as equivalent by
+  reasoning on the lane. The benches' checks inside the lanes kill the
+  three partition mutants that no port shows, but they run only in the
   project's own bench runs, not in sign-off's. A fourth partition mutant,
   the test enable inverted at one memory's read-clock gate, changes only
-  how often that memory is clocked, not what it reads or stores, and
-  survives every bench (run record *Mutants that survive the bench*).
+  how often that memory is clocked, not what it reads or stores; it
+  survives the bench, and the memory clock check of the project's own
+  bench runs fails on that change (run record *Mutants that survive the
+  bench*).
 
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |top run| replace:: kilim_dpu at 9b3f49b
+.. |top run| replace:: release-1.1 run, kilim_dpu
 .. |partition run| replace:: release-1.1 run, depth_partition
 .. |eco run| replace:: release-1.1 run, depth_partition_rev2
+.. |eco top run| replace:: release-1.1 run, kilim_dpu_rev2
