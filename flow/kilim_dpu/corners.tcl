@@ -108,9 +108,11 @@ proc clock_means {internal_latency} {
 # The tree is built on estimated wires, and once routed the top's register tree comes out about 15 ps faster
 # against the column trunks than the estimate had it. When the partitions' registers lie later than the target, the
 # trunk buffers move up to the input net of the buffer that drives them, which takes that buffer's delay off the
-# partitions' path. The move is made only where the predicted offset comes closer to the target, and the proc
-# returns 1 if it was. The moved nets lose their wires, so that the next incremental route draws them again.
-proc balance_partition_clock {internal_latency target} {
+# partitions' path. The move is made where the predicted offset comes closer to the target, or where it overshoots
+# the target by no more than reach, since the buffer sizing that follows can only delay the partitions and makes up
+# about 20 ps that way. The proc returns 1 if the trunks moved. The moved nets lose their wires, so that the next
+# incremental route draws them again.
+proc balance_partition_clock {internal_latency target reach} {
     set block [ord::get_db_block]
     lassign [clock_means $internal_latency] top_mean partition_mean
     set offset [expr {$partition_mean - $top_mean}]
@@ -143,7 +145,9 @@ proc balance_partition_clock {internal_latency target} {
     set predicted [expr {$offset - $stage_delay}]
     puts [format "flow: clock balance moving the trunks above %s (%.1f ps) would give %+.1f ps" \
         [$driver_inst getName] $stage_delay $predicted]
-    if {abs($predicted - $target) >= abs($offset - $target)} {
+    set closer [expr {abs($predicted - $target) < abs($offset - $target)}]
+    set within_reach [expr {$offset > $target && $predicted < $target && $target - $predicted <= $reach}]
+    if {!$closer && !$within_reach} {
         puts "flow: clock balance left the tree as it is"
         return 0
     }

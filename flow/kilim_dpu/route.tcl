@@ -74,15 +74,18 @@ global_route -start_incremental
 
 # Balance the partitions' clock on the extracted routes
 # The target puts the partitions' registers a few ps after the top's mean, where the two levels' spreads overlap best.
-# A move of the trunks changes nets, so they are routed and extracted again before the buffers are sized.
-if {[balance_partition_clock [partition_insertion_delay] 5.0]} {
+# Flat timing of both levels reads the partitions' registers about 2.5 ps later than their views do here, so the
+# target is +2.5 ps. A move of the trunks changes nets, so they are routed and extracted again before the buffers
+# are sized.
+set clock_offset_target 2.5
+if {[balance_partition_clock [partition_insertion_delay] $clock_offset_target 20.0]} {
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
     puts "flow: [detailed_route_num_drvs] router violations after the trunk move"
     extract_stage 9_route
     global_route -start_incremental
 }
-size_partition_clock [partition_insertion_delay] 5.0 40.0
+size_partition_clock [partition_insertion_delay] $clock_offset_target 40.0
 repair_design
 hold_scan_enable
 repair_timing -setup -setup_margin 5

@@ -46,7 +46,12 @@ $(eval $(call layout_stage,$(TOP_DIR),2_floorplan,$(TOP_FLOW)/floorplan.tcl,$(TO
 $(eval $(call layout_stage,$(TOP_DIR),3_pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_DIR)/2_floorplan.odb $(TOP_SETUP)))
 $(eval $(call layout_stage,$(TOP_DIR),4_scan_swap,$(TOP_FLOW)/scan_swap.tcl,$(TOP_DIR)/3_pdn.odb $(TOP_SETUP)))
 $(eval $(call layout_stage,$(TOP_DIR),5_global_place,$(TOP_FLOW)/global_place.tcl,$(TOP_DIR)/4_scan_swap.odb $(TOP_SETUP)))
-$(eval $(call layout_stage,$(TOP_DIR),6_scan_stitch,$(TOP_FLOW)/scan_stitch.tcl,$(TOP_DIR)/5_global_place.odb $(TOP_SETUP)))
+
+# The stitching reads the partition chains' lengths from the partition's own stitching log
+$(PART_DIR)/logs/6_scan_stitch.log: $(PART_DIR)/6_scan_stitch.odb
+	@test -s $@ || { echo "layout: $@ was not written"; exit 1; }
+
+$(eval $(call layout_stage,$(TOP_DIR),6_scan_stitch,$(TOP_FLOW)/scan_stitch.tcl,$(TOP_DIR)/5_global_place.odb $(TOP_SETUP) $(PART_DIR)/logs/6_scan_stitch.log))
 $(eval $(call layout_stage,$(TOP_DIR),7_place,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/6_scan_stitch.odb $(TOP_SETUP)))
 $(eval $(call layout_stage,$(TOP_DIR),8_cts,$(TOP_FLOW)/clock.tcl,$(TOP_DIR)/7_place.odb $(TOP_SETUP) $(TOP_CORNERS) $(TOP_SDC_FILES)))
 $(eval $(call layout_stage,$(TOP_DIR),9_route,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/8_cts.odb $(TOP_SETUP) $(TOP_CORNERS) $(TOP_SDC_FILES)))
