@@ -246,11 +246,37 @@ equiv-top: layout-netlists
 	@$(call check_equiv,$(TOP),$(LAYOUT_DIR)/$(TOP).v,$(CHECK_DIR)/equiv/$(TOP),$(TOP_RTL),$(TOP_LIBERTY),clk reg_clk) \
 		&& echo "equiv-top: PASS" || { echo "equiv-top: FAIL"; exit 1; }
 
-# Shift through every chain of both levels
-scan-shift: layout-netlists
+# Scan chain listings, traced from the layout netlists
+# The layout netlists hold the hand-off netlists' cells and nets, plus fill and tap cells, which have no pins. The
+# listings are handed off, so they are written only from final databases. The top's listing takes each partition
+# chain from the partition's listing of the same revision.
+SCAN_LISTING_DIR := $(CHECK_DIR)/scan_listing
+.PHONY: scan-listings
+
+# $(call scan_listing,LEVEL,REVISION,NETLIST,DATABASE[,PARTITION_LISTING]), in a recipe
+scan_listing = out=$(SCAN_LISTING_DIR)/rev$(2)/$(1).scan; rm -f $$out; mkdir -p $(SCAN_LISTING_DIR)/rev$(2); \
+	python3 scripts/scan_listing.py --level $(1) --revision $(2) --netlist $(3) --database $(4) \
+		$(if $(5),--partition-listing $(5)) --out $$out > $${out%.scan}.log 2>&1 \
+		|| { tail -5 $${out%.scan}.log; echo "scan-listings: FAIL"; exit 1; }; \
+	grep -E '^listing: (wrote|FAIL)' $${out%.scan}.log
+
+# Stop unless both layout netlists come from final databases, in a recipe
+final_netlists = for level in $(PART) $(TOP); do grep -qx final $(LAYOUT_DIR)/$$level.stage || { \
+	echo "scan-listings: FAIL $(LAYOUT_DIR)/$$level.v is from $$(cat $(LAYOUT_DIR)/$$level.stage), not final"; \
+	exit 1; }; done
+
+$(SCAN_LISTING_DIR)/rev1/$(PART).scan: layout-netlists scripts/scan_listing.py
+	@$(final_netlists)
+	@$(call scan_listing,$(PART),1,$(LAYOUT_DIR)/$(PART).v,$(PART_DIR)/final.odb)
+
+$(SCAN_LISTING_DIR)/rev1/$(TOP).scan: $(SCAN_LISTING_DIR)/rev1/$(PART).scan
+	@$(call scan_listing,$(TOP),1,$(LAYOUT_DIR)/$(TOP).v,$(TOP_DIR)/final.odb,$<)
+
+# Shift through every chain of both levels, each chain's length and parity taken from the listings
+scan-shift: $(SCAN_LISTING_DIR)/rev1/$(PART).scan $(SCAN_LISTING_DIR)/rev1/$(TOP).scan
 	@CHECK_THREADS=$(CHECK_THREADS) python3 scripts/scan_shift.py --work $(CHECK_DIR)/scan --simulator "$(CHECK_SIM)" \
-		--partition $(LAYOUT_DIR)/$(PART).v --partition-log $(PART_DIR)/logs/6_scan_stitch.log \
-		--top $(LAYOUT_DIR)/$(TOP).v --top-log $(TOP_DIR)/logs/6_scan_stitch.log \
+		--partition $(LAYOUT_DIR)/$(PART).v --partition-listing $(SCAN_LISTING_DIR)/rev1/$(PART).scan \
+		--top $(LAYOUT_DIR)/$(TOP).v --top-listing $(SCAN_LISTING_DIR)/rev1/$(TOP).scan \
 		&& echo "scan-shift: PASS" || { echo "scan-shift: FAIL"; exit 1; }
 
 # Release both resets from an unknown start on the synthesized netlists
@@ -333,8 +359,9 @@ own-checks: bench equiv-partition equiv-top scan-shift reset-xcheck flat-timing 
 include eco/rules.mk
 
 # Revision 2: the ECO partition's netlist in the revision-1 top
-# The ECO puts its one added flip-flop, u_entry.burst_sat, into partition chain 0 (eco/README.rst); a wrong count
-# fails the shift, since each chain's output is expected after exactly its length.
+# The ECO puts its one added flip-flop, u_entry.burst_sat, into partition chain 0 (eco/README.rst). The listings
+# are traced from the ECO netlist, and a wrong length fails the shift, since each chain's output is expected after
+# exactly its length.
 REV2_LAYOUT_DIR := $(CHECK_DIR)/layout_rev2
 .PHONY: scan-shift-rev2 reset-xcheck-rev2 own-checks-rev2
 $(REV2_LAYOUT_DIR)/$(PART).v: $(ECO_PART_DIR)/final.odb
@@ -344,10 +371,21 @@ $(REV2_LAYOUT_DIR)/$(PART).v: $(ECO_PART_DIR)/final.odb
 		$(call check_layout,scripts/flat_timing.tcl,$(REV2_LAYOUT_DIR)/$(PART).log) \
 		|| { tail -20 $(REV2_LAYOUT_DIR)/$(PART).log; exit 1; }
 
-scan-shift-rev2: layout-netlists $(REV2_LAYOUT_DIR)/$(PART).v
+# The revision-2 top's netlist is the revision-1 top's, written from its database, which the ECO copies
+$(SCAN_LISTING_DIR)/rev2/$(PART).scan: $(REV2_LAYOUT_DIR)/$(PART).v scripts/scan_listing.py
+	@$(call scan_listing,$(PART),2,$<,$(ECO_PART_DIR)/final.odb)
+
+$(SCAN_LISTING_DIR)/rev2/$(TOP).scan: layout-netlists $(SCAN_LISTING_DIR)/rev2/$(PART).scan
+	@$(final_netlists)
+	@$(call scan_listing,$(TOP),2,$(LAYOUT_DIR)/$(TOP).v,$(TOP_DIR)/final.odb,$(SCAN_LISTING_DIR)/rev2/$(PART).scan)
+
+scan-listings: $(foreach revision,1 2,$(foreach level,$(PART) $(TOP),$(SCAN_LISTING_DIR)/rev$(revision)/$(level).scan))
+	@echo "scan-listings: $(SCAN_LISTING_DIR)"
+
+scan-shift-rev2: $(SCAN_LISTING_DIR)/rev2/$(PART).scan $(SCAN_LISTING_DIR)/rev2/$(TOP).scan
 	@CHECK_THREADS=$(CHECK_THREADS) python3 scripts/scan_shift.py --work $(CHECK_DIR)/scan_rev2 --simulator "$(CHECK_SIM)" \
-		--partition $(REV2_LAYOUT_DIR)/$(PART).v --partition-log $(PART_DIR)/logs/6_scan_stitch.log --added 0:1 \
-		--top $(LAYOUT_DIR)/$(TOP).v --top-log $(TOP_DIR)/logs/6_scan_stitch.log \
+		--partition $(REV2_LAYOUT_DIR)/$(PART).v --partition-listing $(SCAN_LISTING_DIR)/rev2/$(PART).scan \
+		--top $(LAYOUT_DIR)/$(TOP).v --top-listing $(SCAN_LISTING_DIR)/rev2/$(TOP).scan \
 		&& echo "scan-shift-rev2: PASS" || { echo "scan-shift-rev2: FAIL"; exit 1; }
 
 reset-xcheck-rev2: $(ECO_PART_DIR)/1_synth.v
@@ -385,18 +423,21 @@ top-views: $(TOP_DIR)/views/$(TOP).lef
 # Netlist of a final database: $(call handoff_netlist,BUILD_DIR,OUT)
 handoff_netlist = NETLIST_OUT=$(2) $(call layout,flow/handoff/write_netlist.tcl,$(1),$(1)/logs/netlist.log)
 
-# Copy one level's views: $(call handoff_level,BUILD_DIR,VIEWS_DIR,LEVEL,OUT_DIR)
+# Copy one level's views: $(call handoff_level,BUILD_DIR,VIEWS_DIR,LEVEL,OUT_DIR,SDC_DIR)
+# The parasitics and constraints come from the hand-off constraint step (make handoff-sdc).
 define handoff_level
 	@mkdir -p $(4)
 	@cp $(1)/final.gds $(4)/$(3).gds
-	@cp $(1)/final.spef $(4)/$(3).spef
+	@cp $(5)/$(3).spef $(4)/$(3).spef
 	@cp $(2)/$(3).lef $(2)/$(3)_ss.lib $(2)/$(3)_tt.lib $(2)/$(3)_ff.lib $(4)/
-	@cp constraints/$(3).sdc constraints/$(3).func.sdc constraints/$(3).scan_shift.sdc $(4)/
+	@cp $(5)/$(3).func.ss.sdc $(5)/$(3).func.tt.sdc $(5)/$(3).func.ff.sdc $(5)/$(3).scan_shift.ss.sdc \
+		$(5)/$(3).scan_shift.tt.sdc $(5)/$(3).scan_shift.ff.sdc $(4)/
 	@$(call handoff_netlist,$(1),$(4)/$(3).v)
 	@echo "handoff: $(4)"
 endef
 
-# Both revisions at both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# Both revisions at both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode and corner,
+# and the scan chain listing
 # Revision 2 changes only the partition. Its top is the revision-1 top's layout with the new partition GDS, and its
 # timing views are written again with the revision-2 partition's views.
 HANDOFF_DIR := build/handoff
@@ -405,14 +446,126 @@ HANDOFF_DIR := build/handoff
 # release run's
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_SIGNOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
-handoff: partition-final partition-views top-final top-views eco-partition eco-top eco-top-views
+handoff: partition-final partition-views top-final top-views eco-partition eco-top eco-top-views handoff-sdc
 	@rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART))
-	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP))
-	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART))
-	$(call handoff_level,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev2/$(TOP))
+	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART),$(HANDOFF_SDC_DIR)/rev1/$(PART))
+	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP),$(HANDOFF_SDC_DIR)/rev1/$(TOP))
+	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART),$(HANDOFF_SDC_DIR)/rev2/$(PART))
+	$(call handoff_level,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev2/$(TOP),$(HANDOFF_SDC_DIR)/rev2/$(TOP))
+	@$(MAKE) --no-print-directory scan-listings
+	@for revision in rev1 rev2; do for level in $(PART) $(TOP); do \
+		cp $(SCAN_LISTING_DIR)/$$revision/$$level.scan $(HANDOFF_DIR)/$$revision/$$level/ || exit 1; \
+	done; done
 	@python3 scripts/handoff_listing.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
 		--signoff-commit $(HANDOFF_SIGNOFF_COMMIT) --out $(HANDOFF_DIR)/views.rst
+
+# Hand-off constraints, one file for each level, mode and corner
+# The project's constraints count the port budgets from the mean clock arrival at the block's own registers, through
+# sign-off's helper. Each file is written from them on the final layout with the parasitics that sign-off extracts,
+# and holds literal values only. A port delay includes the reference register's clock arrival at the file's corner as
+# a number, because timers count from a reference pin differently (the router's timer missed sign-off by up to 25 ps
+# on such a file), and one number for all corners would move every hold check at FF by the spread of the insertion
+# delay. HANDOFF_BUILD names another build folder to read the layouts from, such as a release's. They are read,
+# never made here.
+HANDOFF_BUILD ?= build
+HANDOFF_SDC_DIR ?= build/handoff_sdc
+HANDOFF_SDC_SCRIPTS := flow/handoff/extract.tcl flow/handoff/write_sdc.tcl scripts/handoff_sdc.py flow/lib/kit.tcl
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-edit
+
+# Sign-off's timer: $(call handoff_timer,SCRIPT,LOG)
+# Extraction and constraints run in OpenROAD on the DEF, as sign-off's do. The router's own extractor gives about 6%
+# more capacitance, which moved the worst slacks by up to 13 ps, and in the router sign-off's helper takes its other
+# branch, which picked another reference register in 28 of 36 cases.
+HANDOFF_TIMER := openroad -no_splash -threads $(CHECK_THREADS) -exit
+handoff_timer = $(HANDOFF_TIMER) $(1) > $(2) 2>&1
+
+# Copy the kit's sequential cells as sign-off's timer reads them, without a condition on the clock gates' falling arcs
+HANDOFF_LIBERTY := $(HANDOFF_SDC_DIR)/liberty
+$(HANDOFF_LIBERTY)/copied.stamp: scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_sdc.py liberty --out $(@D) $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_*LVT_*_nldm_*.lib) \
+		> $(@D)/copied.log || { cat $(@D)/copied.log; exit 1; }
+	@touch $@
+
+# Extract one level and write its constraints: $(call handoff_sdc,BUILD_DIR,PARTITION_VIEWS,LEVEL,OUT_DIR)
+define handoff_sdc
+	@mkdir -p $(4)/logs
+	@echo "handoff-sdc: parasitics of $(1)"
+	@BUILD_DIR=$(1) $(if $(2),PARTITION_VIEWS=$(2)) SPEF_OUT=$(4)/$(3).spef \
+		$(call handoff_timer,flow/handoff/extract.tcl,$(4)/logs/extract.log) || { tail -20 $(4)/logs/extract.log; exit 1; }
+	@for mode in func scan_shift; do for corner in SS TT FF; do \
+		case=$(4)/logs/$(3).$$mode.$$corner; \
+		SDC_LEVEL=$(3) SDC_MODE=$$mode SDC_CORNER=$$corner BUILD_DIR=$(1) PARTITION_VIEWS=$(2) SDC_SPEF=$(4)/$(3).spef \
+			SDC_LIBERTY=$(HANDOFF_LIBERTY) SDC_RAW=$$case.raw SDC_REFERENCES=$$case.references \
+			$(call handoff_timer,flow/handoff/write_sdc.tcl,$$case.log) || { tail -20 $$case.log; exit 1; }; \
+		grep '^sdc: .* mean clock arrival' $$case.log; \
+		python3 scripts/handoff_sdc.py write --raw $$case.raw --references $$case.references --level $(3) \
+			--mode $$mode --corner $$corner --source constraints/$(3).$$mode.sdc \
+			--out $(4)/$(3).$$mode.$$(echo $$corner | tr A-Z a-z).sdc || exit 1; \
+	done; done
+endef
+
+# Rules of one level: $(call handoff_sdc_rules,BUILD_DIR,PARTITION_VIEWS,LEVEL,OUT_DIR)
+define handoff_sdc_rules
+$(4)/stamps/sdc.stamp: FORCE
+	@$$(STAMP) $$@ $(1)/final.def $(if $(2),$(2)/$(PART).lef $(2)/$(PART)_ss.lib $(2)/$(PART)_tt.lib \
+		$(2)/$(PART)_ff.lib) $(wildcard constraints/$(3)*.sdc) $(HANDOFF_SDC_SCRIPTS) --text '$$(HANDOFF_TIMER)'
+
+$(4)/$(3).spef: $(4)/stamps/sdc.stamp $(HANDOFF_LIBERTY)/copied.stamp
+	$$(call handoff_sdc,$(1),$(2),$(3),$(4))
+
+$(foreach mode,func scan_shift,$(foreach corner,ss tt ff,$(4)/$(3).$(mode).$(corner).sdc)): $(4)/$(3).spef
+	@test -s $$@ || { echo "handoff-sdc: $$@ was not written"; exit 1; }
+endef
+
+$(eval $(call handoff_sdc_rules,$(HANDOFF_BUILD)/$(PART),,$(PART),$(HANDOFF_SDC_DIR)/rev1/$(PART)))
+$(eval $(call handoff_sdc_rules,$(HANDOFF_BUILD)/$(TOP),$(HANDOFF_BUILD)/$(PART)/views,$(TOP),$(HANDOFF_SDC_DIR)/rev1/$(TOP)))
+$(eval $(call handoff_sdc_rules,$(HANDOFF_BUILD)/eco/$(PART),,$(PART),$(HANDOFF_SDC_DIR)/rev2/$(PART)))
+$(eval $(call handoff_sdc_rules,$(HANDOFF_BUILD)/eco/$(TOP),$(HANDOFF_BUILD)/eco/$(PART)/views,$(TOP),$(HANDOFF_SDC_DIR)/rev2/$(TOP)))
+
+handoff-sdc: $(foreach folder,rev1/$(PART) rev1/$(TOP) rev2/$(PART) rev2/$(TOP),$(foreach mode,func scan_shift,\
+	$(foreach corner,ss tt ff,$(HANDOFF_SDC_DIR)/$(folder)/$(notdir $(folder)).$(mode).$(corner).sdc)))
+	@echo "handoff-sdc: $(HANDOFF_SDC_DIR)"
+
+# Time each level's hand-off alone against sign-off's timing check, at SS and FF in both modes
+# A session reads only the level's hand-off netlist, parasitics and SDC, the kit's Liberty and its children's views,
+# and compares the worst setup and hold slack with the figures in the configuration's sign-off report, within 1 ps.
+# TT is left out, because the router's timer is 1.5 ps from sign-off's on one partition path there. HANDOFF_CHECK_DIR
+# names another hand-off folder.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_LOGS := $(CHECK_DIR)/handoff_sdc
+
+# One case: $(call handoff_sdc_case,CONFIG,LEVEL,REVISION,MODE,CORNER,SDC,LOG), in a recipe
+handoff_sdc_case = CHECK_CONFIG=$(1) CHECK_LEVEL=$(2) CHECK_MODE=$(4) CHECK_CORNER=$(5) CHECK_SDC=$(6) \
+	CHECK_FOLDER=$(HANDOFF_CHECK_DIR)/$(3)/$(2) CHECK_PARTITION=$(HANDOFF_CHECK_DIR)/$(3)/$(PART) \
+	CHECK_REPORT=$(SIGNOFF_OUT)/$(1)/report.json $(call check_layout,scripts/handoff_sdc_check.tcl,$(7))
+
+handoff-sdc-check:
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	@status=0; \
+	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
+		level=$${config%_rev2}; revision=rev1; test $$level = $$config || revision=rev2; \
+		for mode in func scan_shift; do for corner in SS FF; do \
+			sdc=$(HANDOFF_CHECK_DIR)/$$revision/$$level/$$level.$$mode.$$(echo $$corner | tr A-Z a-z).sdc; \
+			log=$(HANDOFF_CHECK_LOGS)/$$config.$$mode.$$corner.log; \
+			$(call handoff_sdc_case,$$config,$$level,$$revision,$$mode,$$corner,$$sdc,$$log) || status=1; \
+			grep '^handoff-sdc:' $$log || { tail -5 $$log; status=1; }; \
+		done; done; \
+	done; \
+	if [ $$status = 0 ]; then echo "handoff-sdc-check: PASS"; else echo "handoff-sdc-check: FAIL"; exit 1; fi
+
+# Check a copy of the partition's func SS file with one output budget 50 ps longer, which the check must fail
+HANDOFF_SDC_EDIT_PORT ?= fw_twiddle[53]
+handoff-sdc-check-edit:
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	@sdc=$(HANDOFF_CHECK_LOGS)/edited.func.ss.sdc; log=$(HANDOFF_CHECK_LOGS)/edited.log; \
+	python3 scripts/handoff_sdc.py edit --sdc $(HANDOFF_CHECK_DIR)/rev1/$(PART)/$(PART).func.ss.sdc \
+		--port '$(HANDOFF_SDC_EDIT_PORT)' --add 50 --out $$sdc || exit 1; \
+	$(call handoff_sdc_case,$(PART),$(PART),rev1,func,SS,$$sdc,$$log); status=$$?; \
+	grep '^handoff-sdc:' $$log || { tail -5 $$log; exit 1; }; \
+	if [ $$status != 0 ] && grep -q '^handoff-sdc: .*: FAIL$$' $$log; then \
+		echo "handoff-sdc-check-edit: PASS (the check failed on the edited budget)"; \
+	else echo "handoff-sdc-check-edit: FAIL (the check passed an edited budget)"; exit 1; fi
 
 # Rebuild every level to GDS, the ECO included, and run the sign-off command and the own checks
 # The command runs once a level, one at a time, the partition before the top, and records each run's figures in
@@ -424,6 +577,7 @@ signoff: partition-final partition-views top-final eco-partition eco-top
 		signoff run signoff/$$config.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks own-checks-rev2 targets-ir top-ir-rev2 || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-sdc-check || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
 
 # Small copies of the layout pictures for the documents

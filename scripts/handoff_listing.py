@@ -77,7 +77,11 @@ def main():
             elif digest in user_inputs:
                 read = f"read by {user}"
             elif name.endswith(".sdc"):
-                read = f"sourced by the mode constraints that {config} read"
+                read = "written from the project's constraints on the database whose DEF the run read"
+            elif name.endswith(".spef"):
+                read = "extracted from the DEF that the run read, with the run's rules"
+            elif name.endswith(".scan"):
+                read = "traced from the netlist of the database whose DEF the run read"
             else:
                 read = "written from the database whose DEF the run read"
             rows.append((f"{revision}/{level}/{name}", os.path.getsize(path), digest, f"{config} ({verdict})", read))

@@ -10,12 +10,13 @@ import shutil
 import subprocess
 import sys
 
+from scan_listing import TraceError, read_listing
+
 KIT_LIB = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 MACRO_MODELS = ["models/fakeregfile_128x64.sv", "models/fakeram7_256x32.sv"]
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:wire\s+|logic\s+)?(\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
-STITCH = re.compile(r"^scan: chain (\d+) holds (\d+) flops", re.M)
 
 # The kit's clock gate has no Liberty function, so its model is written here.
 # The enable is held by a latch while the clock is high.
@@ -86,13 +87,37 @@ def cell_models(work, netlists):
     return models
 
 
-def stitched_lengths(stitch_log):
-    if not os.path.exists(stitch_log):
-        raise SystemExit("scan: %s does not exist" % stitch_log)
-    return {int(chain): int(count) for chain, count in STITCH.findall(open(stitch_log).read())}
+def listed_chains(path, level, netlist):
+    """Return the length and parity of each chain in a listing of level traced from netlist."""
+    header, chains = read_listing(path)
+    if header["level"] != level:
+        raise TraceError("%s lists %s, not %s" % (path, header["level"], level))
+    if netlist and os.path.realpath(header["netlist"]) != os.path.realpath(netlist):
+        raise TraceError("%s was traced from %s, not %s" % (path, header["netlist"], netlist))
+    log("%s: %d chains from %s, revision %s" % (level, len(chains), path, header["revision"]))
+    return header, {chain["chain"]: (chain["length"], chain["parity"]) for chain in chains}
 
 
-def write_bench(path, top, ports, lengths, cycles):
+def short_listing(path, chain, target):
+    """Copy a listing with the last flop of one chain left out, its length and parity brought along."""
+    lines = open(path).read().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith("chain %d " % chain)), None)
+    if start is None:
+        raise TraceError("%s has no chain %d" % (path, chain))
+    fields = lines[start].split()
+    length = int(fields[fields.index("length") + 1])
+    last = start + length
+    inversion = int(lines[last].split()[2])
+    fields[fields.index("length") + 1] = str(length - 1)
+    fields[fields.index("parity") + 1] = str(int(fields[fields.index("parity") + 1]) ^ inversion)
+    lines[start] = " ".join(fields)
+    del lines[last]
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    log("listed chain %d with %d flops in place of %d (%s)" % (chain, length - 1, length, target))
+
+
+def write_bench(path, top, ports, chains, cycles):
     """Write a testbench that shifts a pattern through every chain and checks each output."""
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     connections = []
@@ -103,13 +128,13 @@ def write_bench(path, top, ports, lengths, cycles):
         lines.append("  %s %s%s%s;" % (kind, width, name, initial))
         connections.append(".%s(%s)" % (name, name))
     lines.append("  %s dut (%s);" % (top, ", ".join(connections)))
-    chains = len(lengths)
     clocks = [name for _, _, _, name in ports if name in ("clk", "reg_clk")]
     lines += [
         "",
-        "  localparam integer CHAINS = %d;" % chains,
+        "  localparam integer CHAINS = %d;" % len(chains),
         "  localparam integer CYCLES = %d;" % cycles,
         "  integer length [0:CHAINS-1];",
+        "  reg inverted [0:CHAINS-1];",
         "  integer early [0:CHAINS-1];",
         "  integer wrong [0:CHAINS-1];",
         "  integer first_wrong [0:CHAINS-1];",
@@ -137,8 +162,9 @@ def write_bench(path, top, ports, lengths, cycles):
         "",
         "  initial begin",
     ]
-    for chain, length in sorted(lengths.items()):
+    for chain, (length, parity) in sorted(chains.items()):
         lines.append("    length[%d] = %d;" % (chain, length))
+        lines.append("    inverted[%d] = %d;" % (chain, parity))
     names = {name for _, _, _, name in ports}
     if "test_mode" in names:
         lines.append("    test_mode = 1;")
@@ -150,7 +176,7 @@ def write_bench(path, top, ports, lengths, cycles):
         "      first_wrong[chain] = -1;",
         "    end",
         "",
-        "    // Compare each output with its input one chain length earlier",
+        "    // Compare each output with its input one chain length earlier, inverted by the chain's parity",
         "    // Every flop starts unknown, so an output that is known before the",
         "    // chain's length has passed shows a short or broken chain.",
         "    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin",
@@ -158,7 +184,7 @@ def write_bench(path, top, ports, lengths, cycles):
         "        if (cycle < length[chain]) begin",
         "          if (scan_out[chain] !== 1'bx) early[chain] = early[chain] + 1;",
         "        end else begin",
-        "          expected = pattern(chain, cycle - length[chain]) ^ length[chain][0];",
+        "          expected = pattern(chain, cycle - length[chain]) ^ inverted[chain];",
         "          if (scan_out[chain] !== expected) begin",
         "            if (first_wrong[chain] < 0) first_wrong[chain] = cycle;",
         "            wrong[chain] = wrong[chain] + 1;",
@@ -174,10 +200,10 @@ def write_bench(path, top, ports, lengths, cycles):
         "    failures = 0;",
         "    for (chain = 0; chain < CHAINS; chain = chain + 1) begin",
         "      if (early[chain] == 0 && wrong[chain] == 0)",
-        "        $display(\"scan: chain %0d, %0d flops, pass\", chain, length[chain]);",
+        "        $display(\"scan: chain %0d, %0d flops, parity %0d, pass\", chain, length[chain], inverted[chain]);",
         "      else begin",
-        "        $display(\"scan: chain %0d, %0d flops, FAIL: %0d outputs known too early, %0d wrong from cycle %0d\",",
-        "                 chain, length[chain], early[chain], wrong[chain], first_wrong[chain]);",
+        "        $display(\"scan: chain %0d, %0d flops, parity %0d, FAIL: %0d outputs known too early, %0d wrong from cycle %0d\",",
+        "                 chain, length[chain], inverted[chain], early[chain], wrong[chain], first_wrong[chain]);",
         "        failures = failures + 1;",
         "      end",
         "    end",
@@ -240,17 +266,23 @@ def cut_chain(netlist, chain, target):
     log("cut chain %d at flop %d of %d (%s)" % (chain, len(path) // 2 + 1, len(path), victim))
 
 
-def simulate(work, simulator, top, files, lengths):
+def simulate(work, simulator, top, files, chains):
     os.makedirs(work, exist_ok=True)
-    cycles = max(lengths.values()) + 32
+    lengths = [length for length, _ in chains.values()]
+    cycles = max(lengths) + 32
     bench = os.path.join(work, "scan_shift_tb.sv")
-    write_bench(bench, top, module_ports(files[0], top), lengths, cycles)
+    ports = module_ports(files[0], top)
+    widths = {name: abs(msb - lsb) + 1 for _, msb, lsb, name in ports if msb is not None}
+    if widths.get("scan_in") != len(chains) or widths.get("scan_out") != len(chains):
+        log("%s: %d chains listed, ports scan_in and scan_out of %s and %s bits" %
+            (top, len(chains), widths.get("scan_in"), widths.get("scan_out")))
+        return False
+    write_bench(bench, top, ports, chains, cycles)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files + [bench]) + "\n")
     log_file = os.path.join(work, "sim.log")
-    log("%s: %d chains, %d to %d flops, %d cycles" % (top, len(lengths), min(lengths.values()),
-                                                       max(lengths.values()), cycles))
+    log("%s: %d chains, %d to %d flops, %d cycles" % (top, len(chains), min(lengths), max(lengths), cycles))
     with open(log_file, "w") as handle:
         process = subprocess.Popen(simulator + [file_list, "scan_shift_tb"], stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
@@ -263,7 +295,7 @@ def simulate(work, simulator, top, files, lengths):
     passed = status == 0 and "SCAN PASS" in text and "SCAN FAIL" not in text
     chain_lines = [line for line in text.splitlines() if line.startswith("scan: chain")]
     failed = [line for line in chain_lines if "FAIL" in line]
-    log("%s: %d of %d chains pass%s" % (top, len(chain_lines) - len(failed), len(lengths),
+    log("%s: %d of %d chains pass%s" % (top, len(chain_lines) - len(failed), len(chains),
                                         "" if status == 0 else ", simulator exit %d (%s)" % (status, log_file)))
     return passed
 
@@ -273,12 +305,13 @@ def main():
     parser.add_argument("--work", required=True, help="build folder of the check")
     parser.add_argument("--simulator", required=True, help="command that takes FILE_LIST TOP")
     parser.add_argument("--partition", required=True, help="layout netlist of depth_partition")
-    parser.add_argument("--partition-log", required=True, help="scan stitch log of the partition")
+    parser.add_argument("--partition-listing", required=True, help="scan listing of that netlist")
     parser.add_argument("--top", help="layout netlist of kilim_dpu")
-    parser.add_argument("--top-log", help="scan stitch log of the top")
+    parser.add_argument("--top-listing", help="scan listing of that netlist, of the same revision")
     parser.add_argument("--cut", type=int, help="cut this partition chain in a copy and shift the partition alone")
-    parser.add_argument("--added", action="append", default=[], metavar="CHAIN:COUNT",
-                        help="flip-flops that a later change put into a partition chain after stitching")
+    parser.add_argument("--short", type=int, metavar="CHAIN",
+                        help="list this partition chain one flop short in a copy of the listing and shift the "
+                             "partition alone")
     args = parser.parse_args()
 
     netlists = [args.partition] + ([args.top] if args.top else [])
@@ -287,28 +320,34 @@ def main():
             print("scan: %s does not exist" % path)
             print("SCAN FAIL")
             return 1
+    if bool(args.top) != bool(args.top_listing):
+        print("scan: --top and --top-listing go together")
+        print("SCAN FAIL")
+        return 1
     os.makedirs(args.work, exist_ok=True)
     simulator = args.simulator.split()
+
+    # Take each chain's length and parity from the listings
+    partition_listing = args.partition_listing
+    try:
+        if args.short is not None:
+            os.makedirs(os.path.join(args.work, "short"), exist_ok=True)
+            partition_listing = os.path.join(args.work, "short", os.path.basename(args.partition_listing))
+            short_listing(args.partition_listing, args.short, partition_listing)
+        partition_header, partition_chains = listed_chains(partition_listing, "depth_partition", args.partition)
+        if args.top:
+            top_header, top_chains = listed_chains(args.top_listing, "kilim_dpu", args.top)
+            if top_header["revision"] != partition_header["revision"]:
+                raise TraceError("the listings are of revisions %s and %s" % (partition_header["revision"],
+                                                                             top_header["revision"]))
+    except TraceError as error:
+        print("scan: %s" % error)
+        print("SCAN FAIL")
+        return 1
 
     # Build the cell models
     log("cell models from the kit's Liberty")
     models = cell_models(args.work, netlists)
-
-    # Take each chain's length from the stitch logs
-    partition_lengths = stitched_lengths(args.partition_log)
-    if sorted(partition_lengths) != list(range(4)):
-        print("scan: the partition stitch log lists chains %s" % sorted(partition_lengths))
-        print("SCAN FAIL")
-        return 1
-    for item in args.added:
-        match = re.fullmatch(r"(\d+):(\d+)", item)
-        if not match or int(match.group(1)) not in partition_lengths:
-            print("scan: cannot read --added %s" % item)
-            print("SCAN FAIL")
-            return 1
-        partition_lengths[int(match.group(1))] += int(match.group(2))
-        log("partition chain %s: %s flip-flops added after stitching, %d in all" %
-            (match.group(1), match.group(2), partition_lengths[int(match.group(1))]))
 
     # Shift a deliberately cut copy
     if args.cut is not None:
@@ -316,26 +355,25 @@ def main():
         os.makedirs(work, exist_ok=True)
         copy = os.path.join(work, "depth_partition.v")
         cut_chain(args.partition, args.cut, copy)
-        passed = simulate(work, simulator, "depth_partition", [copy, models] + MACRO_MODELS, partition_lengths)
+        passed = simulate(work, simulator, "depth_partition", [copy, models] + MACRO_MODELS, partition_chains)
+        print("SCAN %s" % ("PASS" if passed else "FAIL"))
+        return 0 if passed else 1
+
+    # Shift the partition alone against a listing one flop short
+    if args.short is not None:
+        passed = simulate(os.path.join(args.work, "short"), simulator, "depth_partition",
+                          [args.partition, models] + MACRO_MODELS, partition_chains)
         print("SCAN %s" % ("PASS" if passed else "FAIL"))
         return 0 if passed else 1
 
     # Shift the partition alone
     results = [simulate(os.path.join(args.work, "depth_partition"), simulator, "depth_partition",
-                        [args.partition, models] + MACRO_MODELS, partition_lengths)]
+                        [args.partition, models] + MACRO_MODELS, partition_chains)]
 
     # Shift the top with its eight partitions
     if args.top:
-        top_lengths = stitched_lengths(args.top_log)
-        for partition in range(8):
-            for chain in range(4):
-                top_lengths[4 * partition + chain] = partition_lengths[chain]
-        if sorted(top_lengths) != list(range(36)):
-            print("scan: the top's chains are %s" % sorted(top_lengths))
-            print("SCAN FAIL")
-            return 1
         results.append(simulate(os.path.join(args.work, "kilim_dpu"), simulator, "kilim_dpu",
-                                [args.top, args.partition, models] + MACRO_MODELS, top_lengths))
+                                [args.top, args.partition, models] + MACRO_MODELS, top_chains))
 
     print("SCAN %s" % ("PASS" if all(results) else "FAIL"))
     return 0 if all(results) else 1
