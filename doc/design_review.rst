@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed before design work by reading only the
 requirements and the plan, and a second time by reading the plan and the
 requirements against the first review's fixes. The plan for release 1.1,
-which gates the memories' clocks, was reviewed in the same way (R13 to R16).
+which gates the memories' clocks, was reviewed in the same way (R13 to R16),
+and so was the plan for release 1.2, which hands off stand-alone constraints
+and scan chain listings and balances the top's scan chains (R17 to R22).
 Each finding below is a case
 that was worked through the plan step by step. The fixes are part of the
 specification (*Kilim-DPU interface* and *Kilim-DPU specification*). The last
@@ -184,3 +186,68 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
        per-macro power: 41.2 mW on the partition's 13,537 um2, about
        3.0 W/mm2.
      - no test; a figure in the specification only
+   * - R17
+     - The port budgets count from the mean clock arrival at the block's own
+       registers, about 363 ps at the top at SS and far less at FF. One
+       hand-off SDC for each mode that writes this reference as the SS
+       number moves every ``bin_*`` and ``smp_*`` hold check at FF by the
+       spread between the corners, so the file disagrees with sign-off there.
+     - serious
+     - A reference that the timer evaluates at each corner (a register's
+       clock pin) may stay in one file for each mode. A numeric reference
+       needs one file for each mode and corner, named on its first line. The
+       integration notes give the mean at each corner.
+     - the hand-off SDC check (``make handoff-sdc-check``) at SS and FF in
+       both modes of all four configurations
+   * - R18
+     - No top flop lies near a partition chain's scan pins. The west strip
+       ends about 90 um west of the west column's pins, and the east column
+       needs about 1,550 segment flops against the collector's 1,034, so some
+       segments cross the die.
+     - minor
+     - Segments are drawn by region: for the west column from the west
+       strip's band beside the row, and for the east column from the row's
+       collector registers and then the strip's easternmost flops. The
+       stitching reports the scan wire that it adds.
+     - the top's stitching report (chain lengths and scan wire); the top's
+       sign-off routing and timing; the scan-shift simulation
+   * - R19
+     - A segment ahead of a partition chain, between ``scan_in[4p+k]`` and the
+       partition's ``scan_in[k]``, drives a partition input from a top flop in
+       the netlist but from the port in the RTL. Equivalence compares every
+       partition input, so the top's checks would fail on 32 pins even with
+       ``scan_en`` held low.
+     - serious
+     - Each segment goes behind its partition chain, from the partition's
+       ``scan_out[k]`` to the top's ``scan_out[4p+k]``. Both are outputs that
+       scan adds, which equivalence does not compare.
+     - the top's sign-off equivalence checks; the layout-netlist
+       equivalence of ``make equiv-top``
+   * - R20
+     - The stitching's synchronizer rule was said never to match, because its
+       pattern ends in a literal dollar sign, which no name such as
+       ``u_apply_sync.meta`` has.
+     - no fault
+     - Synthesis names these flops with a ``$_DFF`` suffix
+       (``u_core_reset_sync.stage1$_DFF_P_``), so the literal dollar sign is
+       what matches. The rule stays as it is, and the stitching prints how
+       many chain ends it moved, so that the rule is seen working.
+     - the top's stitching report; the top's sign-off crossings check
+   * - R21
+     - The revision-2 top reuses the revision-1 layout with the revision-2
+       partition views, so no flow run times it and its hand-off SDC has no
+       flow report to compare with.
+     - note
+     - Every hand-off SDC is compared with sign-off's timing of its own
+       configuration.
+     - the hand-off SDC check on the revision-2 top
+   * - R22
+     - The top netlist holds the partitions as blocks, so a trace from it
+       alone stops at each partition and would give chains 0 to 31 the
+       length of their segment, about 97.
+     - note
+     - The top's listing joins each partition chain, taken from the
+       partition's listing of the same revision, to its segment. The
+       scan-shift simulation takes its chain lengths from the listings.
+     - the scan-shift simulation of both revisions (``make scan-shift`` and
+       ``make scan-shift-rev2``)

@@ -62,8 +62,8 @@ Timing at the ports
 
 ``clk`` runs at 1.35 GHz (740.7 ps) and ``reg_clk`` at 100 MHz, and the two
 are asynchronous. In the ``scan_shift`` mode both run at 10 ns. The block's
-SDC, one for each mode (``func`` and ``scan_shift``) in ps and fF, assumes
-the budgets below outside its pins. Each budget is the largest delay outside
+constraints, for each mode (``func`` and ``scan_shift``) and corner in ps and
+fF (see `Hand-off constraints`_), assume the budgets below outside its pins. Each budget is the largest delay outside
 the pin, counted from the mean clock arrival at the block's own registers
 (see `Clock`_). The minimum outside delay is 0 at every pin.
 
@@ -112,6 +112,68 @@ a two-flop synchronizer or the apply handshake.
 In |top run| sign-off's ``sdc`` and ``constrained`` checks pass, with a worst
 setup slack of +88.4 ps at the slow corner and a worst hold slack of
 +13.6 ps at the fast corner.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off holds one SDC for each level, mode and corner,
+``NAME.MODE.CORNER.sdc`` (for example ``kilim_dpu.func.ss.sdc``), in ps and
+fF. Each file is written from the project's constraints on the final layout
+and holds only SDC commands with literal values. Its first line names the
+level, the mode, the corner and the generator. Read each corner's file with
+that corner's Liberty, the partition's view of the same corner and the
+hand-off SPEF.
+
+The budgets count from the mean clock arrival at the block's own registers,
+which moves between corners with the clock tree's delay, so each file gives
+that reference as a number for its corner. The register whose clock pin lies
+nearest the mean stands for it. An input delay is the budget plus that
+register's clock arrival (its late arrival for the maximum delay and its
+early arrival for the minimum), and an output delay is the budget less it.
+A reference pin in the file would be evaluated at each corner, but timers
+read a reference pin differently (see the notes in ``tools/``), and one
+such file for each mode missed sign-off's slack by up to 25 ps. The means at
+each corner (run kilim_dpu-09, the same in both modes) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``depth_partition``, revision 1
+     - ``clk``
+     - 186.80
+     - 138.92
+     - 112.55
+   * - ``depth_partition``, revision 2
+     - ``clk``
+     - 186.92
+     - 139.00
+     - 112.59
+   * - ``kilim_dpu``, both revisions
+     - ``clk``
+     - 361.87
+     - 278.29
+     - 230.67
+   * - ``kilim_dpu``, both revisions
+     - ``reg_clk``
+     - 123.14
+     - 93.28
+     - 76.68
+
+The token 50 ps budget on the top's test ports in ``func`` is smaller than
+the spread between the reference register's early and late arrival, so those
+outputs' minimum delay lies above their maximum in the files. Some timers
+warn about it, and sign-off counts them the same way.
+
+``make handoff-sdc-check`` reads each file into a session that holds only
+the level's hand-off netlist, SPEF and SDC, the kit's Liberty and the
+children's views. At SS and FF in both modes of all four configurations it
+finds no unconstrained endpoint, and the worst setup and hold slack agree
+with sign-off's within 1 ps.
 
 Clock
 -----
@@ -468,8 +530,8 @@ The block has 36 scan chains, each in one clock domain. ``scan_en`` high
 shifts, and ``test_mode`` high bypasses the reset synchronizers so that the
 resets are controlled from the pins. In shift both clocks run at 100 MHz
 (10 ns). ASAP7's scan flip-flops have only an inverted output, so a chain
-inverts the data once for each flip-flop, and an odd-length chain returns
-its input inverted.
+inverts the data once for each flip-flop, and each chain's parity in the scan
+chain listing (below) says whether it returns its input inverted.
 
 .. list-table::
    :header-rows: 1
@@ -478,30 +540,74 @@ its input inverted.
      - Registers
      - Shift clock
    * - 0 to 31, chain k of partition p on bit 4p+k
-     - partitions
+     - partition p's chain k, then a segment of 97 or 98 top registers
      - ``clk``
    * - 32 to 34
-     - top, ``clk`` domain
+     - the rest of the top's ``clk`` domain
      - ``clk``
    * - 35
      - top, ``reg_clk`` domain
      - ``reg_clk``
+
+A segment follows its partition chain, from the partition's ``scan_out[k]``
+to the top's ``scan_out[4p+k]``, so each partition's ``scan_in`` pins are
+wired to the top's ports as in the RTL. The west column's segments are taken
+from the west strip beside their row, and the east column's from the row's
+collector registers and then the west strip, so some of their wires cross the
+partitions on M7. A chain never ends on the first stage of a synchronizer.
 
 Every clock gate, the memories' 33 a partition included, takes ``scan_en``
 as its test enable, so in ``scan_shift`` every memory sees every shift edge,
 as in release 1.0, and reads or writes only where its own enable is high.
 No memory is on a chain.
 
-In revision 1 each partition chain holds 889 or 890 flip-flops, and the
-top's four chains hold from 214 to 2,026 each. The own scan-shift check read
-these lengths from the stitch logs of |partition run| and |top run| and
-shifted 2,058 cycles through every chain (own checks of the release-1.1 run).
+In revision 1 each partition chain holds 889 or 890 flip-flops, and each
+``clk`` chain of the top 987 or 988 with its segment. Chain 35 holds 214. A
+pattern therefore shifts in 988 cycles, where release 1.1's top chains of up
+to 2,026 flip-flops took 2,026. The own scan-shift check takes these lengths
+from the scan chain listings and shifts every chain of both revisions (run
+kilim_dpu-09).
+
+Scan chain listing
+~~~~~~~~~~~~~~~~~~
+
+The hand-off carries a listing for each level and revision
+(``depth_partition.scan`` and ``kilim_dpu.scan``), traced from the netlist of
+the final database. That netlist equals the hand-off netlist but for fill and
+tap cells. The top's netlist holds the partitions as blocks, so the top's
+listing joins each partition chain, from the partition's listing of the same
+revision, to its segment. Use the listing of the revision whose netlist you
+generate patterns from.
+
+The listing is plain text, and lines that start with ``#`` are comments. The
+header gives one ``key value`` pair a line: ``level``, ``revision``,
+``netlist`` (the netlist that it was traced from), ``database`` (the final
+database of that netlist), ``partition`` (at the top, the partition listing
+that it joins), ``generator`` and ``chains``. Each chain starts with the line
+
+.. code-block:: text
+
+   chain N scan_in PORT scan_out PORT clock PORT length L parity P input_inversion I
+
+followed by exactly L lines ``POSITION INSTANCE INVERSION`` in shift order,
+position 1 next to the scan-in port. Every flip-flop takes the rising edge of
+the chain's clock port. A flip-flop's inversion is 1 when the bit that it
+holds reaches the next flip-flop's ``SI`` pin, or the scan-out port,
+complemented. It counts the flip-flop's own ``QN`` output and every inverter
+on the way, modulo 2. ``input_inversion`` is the same count from the scan-in
+port to the first flip-flop. ``parity`` is ``input_inversion`` plus every
+flip-flop's inversion, modulo 2, so the scan-out port gives the bit that
+entered the scan-in port L shift edges earlier, complemented when ``parity``
+is 1. Instance names are the netlist's without the Verilog escape, and a
+partition's flip-flop at the top is written ``u_partitionP/NAME``. At the
+top, inverters between a partition pin and the next element count in the
+partition's last flip-flop and in the chain's ``input_inversion``.
 
 Revision-2 test patterns must come from revision 2's netlist. The ECO adds
 the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
 ahead of ``u_entry.burst_pixel[0]``, so chains 0, 4, 8 and so on to 28 are
-one flip-flop longer, and every bit behind the new flip-flop is inverted
-once more. The ECO's gates also change what ``copy_x`` and
+one flip-flop longer (988), and every bit behind the new flip-flop is
+inverted once more. The revision-2 listings show both. The ECO's gates also change what ``copy_x`` and
 ``u_background.update`` capture. Patterns from revision 1 would shift
 misaligned and expect the wrong captured values in those chains.
 

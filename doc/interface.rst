@@ -137,10 +137,13 @@ all register-port signals on the rising edge of ``reg_clk``.
      - north
      - scan chain outputs
 
-In functional operation ``scan_en`` and ``test_mode`` are low. Scan chains 0
-to 31 run through the partitions (chain k of partition p is bit 4p+k), chains
-32 to 34 through the top's ``clk`` registers and chain 35 through its
-``reg_clk`` registers. Every chain stays in one clock domain.
+In functional operation ``scan_en`` and ``test_mode`` are low. Scan chain
+4p+k (bits 0 to 31) runs through chain k of partition p and then through a
+segment of about 97 of the top's ``clk`` registers to ``scan_out[4p+k]``.
+Chains 32 to 34 run through the rest of the top's ``clk`` registers and chain
+35 through its ``reg_clk`` registers. Every chain stays in one clock domain,
+and no ``clk`` chain of revision 1 holds more than 1,000 flip-flops. The
+hand-off's scan chain listing gives each chain's flip-flops in shift order.
 
 Sample stream
 -------------

@@ -263,7 +263,11 @@ Scan
 Full scan. The RTL declares the scan ports with outputs tied low; the flow
 swaps flip-flops for scan flip-flops after the floorplan and stitches the
 chains by placement, each chain in one clock domain. ``scan_en`` gets a buffer
-tree.
+tree. At the top, each partition chain is followed by a segment of the top's
+``clk`` flip-flops, from the partition's ``scan_out[k]`` to the top's
+``scan_out[4p+k]``, so that the 35 ``clk`` chains are of about equal length.
+The partitions' ``scan_in`` pins stay wired to the top's ports as in the
+RTL.
 
 Size
 ----

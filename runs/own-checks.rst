@@ -189,10 +189,14 @@ Scan shift
 The testbench shifts a different pattern into every chain with ``scan_en``
 high and both clocks at 100 MHz, from an all-X start, in four states. An
 output must stay unknown until the chain's length has passed, and must
-then give the input of that many cycles earlier, inverted when the length
-is odd. The lengths are taken from the stitch logs, not from the netlist
-under test. The partition's 32 chains at the top are checked through the
-top netlist with the partition netlist in place.
+then give the input of that many cycles earlier, inverted when the chain's
+parity is 1. Each chain's length and parity are taken from the scan chain
+listings of the same revision (``make scan-listings``), which
+``scripts/scan_listing.py`` traces from the final netlists, the top's joined
+to the partition's. The top's 36 chains are shifted through the top netlist
+with the partition netlist in place, so each partition chain and its segment
+are checked as one chain. Both revisions are shifted (``make scan-shift`` and
+``make scan-shift-rev2``).
 
 To show that a broken chain fails, a copy of the partition netlist was cut
 at the middle flop of chain 1 (its scan input tied low) with
@@ -203,6 +207,20 @@ at the middle flop of chain 1 (its scan input tied low) with
    scan: cut chain 1 at flop 446 of 890 (\g_lane[0].u_lane.round_pixel[1]$_DFF_P_)
    scan: chain 1, 890 flops, FAIL: 445 outputs known too early, 18 wrong from cycle 890
    SCAN FAIL
+
+To show that a wrong listing fails, ``scripts/scan_shift.py --short 0``
+shifted the partition with a copy of its listing that gives chain 0 one
+flip-flop less (run on the layout of kilim_dpu-09):
+
+.. code-block:: text
+
+   scan: listed chain 0 with 888 flops in place of 889
+   scan: chain 0, 888 flops, parity 0, FAIL: 0 outputs known too early, 21 wrong from cycle 888
+   SCAN FAIL
+
+A listing whose header gives a length other than its count of flip-flop
+lines is refused when it is read (``chain 0 has length 888 in its header and
+889 flops``, exit 1).
 
 Reset
 -----
