@@ -569,15 +569,15 @@ handoff-sdc-check-edit:
 
 # Rebuild every level to GDS, the ECO included, and run the sign-off command and the own checks
 # The command runs once a level, one at a time, the partition before the top, and records each run's figures in
-# runs/signoff.csv, which a release commits. Every run goes on past a failure, and the target fails at the end if any
-# did.
+# runs/signoff.csv, which a release commits. The hand-off is then written and each of its SDC files timed against the
+# runs. Every run goes on past a failure, and the target fails at the end if any did.
 signoff: partition-final partition-views top-final eco-partition eco-top
 	@status=0; \
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
 		signoff run signoff/$$config.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks own-checks-rev2 targets-ir top-ir-rev2 || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-sdc-check || status=1; \
+	{ $(MAKE) --no-print-directory -j2 handoff-sdc && $(MAKE) --no-print-directory handoff handoff-sdc-check; } || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
 
 # Small copies of the layout pictures for the documents
