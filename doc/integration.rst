@@ -133,7 +133,7 @@ early arrival for the minimum), and an output delay is the budget less it.
 A reference pin in the file would be evaluated at each corner, but timers
 read a reference pin differently (see the notes in ``tools/``), and one
 such file for each mode missed sign-off's slack by up to 25 ps. The means at
-each corner (run kilim_dpu-09, the same in both modes) are:
+each corner (run kilim_dpu-10, the same in both modes) are:
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +566,7 @@ In revision 1 each partition chain holds 889 or 890 flip-flops, and each
 pattern therefore shifts in 988 cycles, where release 1.1's top chains of up
 to 2,026 flip-flops took 2,026. The own scan-shift check takes these lengths
 from the scan chain listings and shifts every chain of both revisions (run
-kilim_dpu-09).
+kilim_dpu-10).
 
 Scan chain listing
 ~~~~~~~~~~~~~~~~~~

@@ -210,7 +210,7 @@ at the middle flop of chain 1 (its scan input tied low) with
 
 To show that a wrong listing fails, ``scripts/scan_shift.py --short 0``
 shifted the partition with a copy of its listing that gives chain 0 one
-flip-flop less (run on the layout of kilim_dpu-09):
+flip-flop less (run on the layout of kilim_dpu-10):
 
 .. code-block:: text
 

@@ -255,3 +255,13 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 66.1 / 551.1 / 66.2 / 551.5 mW
+   * - kilim_dpu-10
+     - top stitched again with a segment behind each partition chain at
+       ``047ab64``; sign-off passed every check that it reached, the
+       rest in an ``--only`` run
+     - +52.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 530.9 x 331.8 um, longest chain 988
