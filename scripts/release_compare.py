@@ -4,8 +4,12 @@
 Reads each configuration's report.json from the sign-off folder of two build
 trees, and each level's final DEF for its clock-gate count, and writes an
 reStructuredText table with power and its parts, the static drop of each
-rail, setup and hold slack, cells and clock gates. A missing report, figure
-or DEF stops the script with an error rather than leaving a blank.
+rail, setup and hold slack in each mode, cells and clock gates. With
+--before-listings and --after-listings (folders with rev1/ and rev2/ scan
+chain listings) it adds the scan chains' lengths, and with --handoff-check (the
+logs of make handoff-sdc-check) a table of each hand-off SDC's slack against
+sign-off's. A missing report, figure, listing or DEF stops the script with an
+error rather than leaving a blank.
 """
 
 import argparse
@@ -114,13 +118,69 @@ def level_figures(root, config, layout):
     drops = rail_drops(report, path)
     values["drop VDD (%)"] = f"{drops['VDD']:.2f}"
     values["drop VSS (%)"] = f"{drops['VSS']:.2f}"
-    values["setup slack (ps)"] = f"{1000 * figure(report, 'setup_slack_ns', path):+.1f}"
-    values["hold slack (ps)"] = f"{1000 * figure(report, 'hold_slack_ns', path):+.1f}"
+    for mode in ("func", "scan_shift"):
+        values[f"setup slack, {mode} at SS (ps)"] = \
+            f"{1000 * figure(report, f'setup_slack_{mode}_SS_ns', path):+.1f}"
+        values[f"hold slack, {mode} at FF (ps)"] = \
+            f"{1000 * figure(report, f'hold_slack_{mode}_FF_ns', path):+.1f}"
     gates, cells = def_counts(os.path.join(root, layout, "final.def"))
     values["cells, physical-only left out"] = f"{cells:,}"
     values["clock gates at this level"] = str(gates)
     values["verdict"] = report.get("verdict", "?")
     return values
+
+
+def chain_lengths(folder, config):
+    """Chain lengths by clock from the listing of a configuration"""
+    level = config.replace("_rev2", "")
+    revision = "rev2" if config.endswith("_rev2") else "rev1"
+    path = os.path.join(folder, revision, f"{level}.scan")
+    if not os.path.isfile(path):
+        raise Missing(f"no listing: {path}")
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"chain (\d+) scan_in \S+ scan_out \S+ clock (\S+) length (\d+) ", line)
+            if match:
+                lengths.setdefault(match.group(2), []).append(int(match.group(3)))
+    if not lengths:
+        raise Missing(f"{path}: no chain")
+    return lengths
+
+
+def scan_figures(folder, config):
+    lengths = chain_lengths(folder, config)
+    values = {}
+    longest = max(max(found) for found in lengths.values())
+    values["longest chain, shift cycles per pattern"] = f"{longest:,}"
+    for clock in sorted(lengths):
+        counts = {}
+        for length in lengths[clock]:
+            counts[length] = counts.get(length, 0) + 1
+        spread = ", ".join(f"{count} x {length:,}" for length, count in sorted(counts.items()))
+        values[f"chains on {clock}"] = spread
+    return values
+
+
+HANDOFF = re.compile(r"^handoff-sdc: (\S+) (\S+) (SS|FF) setup (-?[0-9.]+) ps \(sign-off (-?[0-9.]+), [^)]*\), "
+                     r"hold (-?[0-9.]+) ps \(sign-off (-?[0-9.]+), [^)]*\), (\d+) unconstrained.*: (pass|FAIL)$")
+
+
+def handoff_rows(folder):
+    """Each hand-off SDC's slack and sign-off's, from the check's logs"""
+    rows = []
+    for config, _, _ in CONFIGS:
+        for mode in ("func", "scan_shift"):
+            for corner in ("SS", "FF"):
+                path = os.path.join(folder, f"{config}.{mode}.{corner}.log")
+                if not os.path.isfile(path):
+                    raise Missing(f"no hand-off check log: {path}")
+                found = [HANDOFF.match(line.strip()) for line in open(path)]
+                found = [match for match in found if match]
+                if len(found) != 1:
+                    raise Missing(f"{path}: no single result line")
+                rows.append(found[0].groups())
+    return rows
 
 
 def main():
@@ -129,17 +189,29 @@ def main():
     parser.add_argument("--after", required=True, help="build tree of the later run")
     parser.add_argument("--before-name", default="before")
     parser.add_argument("--after-name", default="after")
+    parser.add_argument("--before-listings", help="scan chain listings of the earlier run")
+    parser.add_argument("--after-listings", help="scan chain listings of the later run")
+    parser.add_argument("--handoff-check", help="logs of the later run's hand-off SDC check")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    if bool(args.before_listings) != bool(args.after_listings):
+        print("release_compare: give both listing folders or neither", file=sys.stderr)
+        return 1
 
-    rows = [label for label, _, _ in POWER_ROWS] + [
-        "drop VDD (%)", "drop VSS (%)", "setup slack (ps)", "hold slack (ps)",
-        "cells, physical-only left out", "clock gates at this level", "verdict"]
+    rows = [label for label, _, _ in POWER_ROWS] + ["drop VDD (%)", "drop VSS (%)"]
+    for mode in ("func", "scan_shift"):
+        rows += [f"setup slack, {mode} at SS (ps)", f"hold slack, {mode} at FF (ps)"]
+    rows += ["cells, physical-only left out", "clock gates at this level"]
     try:
         columns = []
         for config, _, layout in CONFIGS:
-            columns.append((config, level_figures(args.before, config, layout),
-                            level_figures(args.after, config, layout)))
+            before = level_figures(args.before, config, layout)
+            after = level_figures(args.after, config, layout)
+            if args.before_listings:
+                before.update(scan_figures(args.before_listings, config))
+                after.update(scan_figures(args.after_listings, config))
+            columns.append((config, before, after))
+        handoff = handoff_rows(args.handoff_check) if args.handoff_check else []
     except Missing as error:
         print(f"release_compare: {error}", file=sys.stderr)
         return 1
@@ -158,8 +230,29 @@ def main():
             f"     - {args.before_name}",
             f"     - {args.after_name}",
         ]
-        for row in rows:
+        scan_rows = [row for row in after if row.startswith(("longest chain", "chains on"))]
+        for row in rows + scan_rows + ["verdict"]:
+            if row not in before or row not in after:
+                print(f"release_compare: {config} has no {row} in both runs", file=sys.stderr)
+                return 1
             lines += [f"   * - {row}", f"     - {before[row]}", f"     - {after[row]}"]
+    if handoff:
+        lines += [
+            "",
+            f".. list-table:: Hand-off SDC against sign-off, {args.after_name}",
+            "   :header-rows: 1",
+            "",
+            "   * - Configuration",
+            "     - Mode",
+            "     - Corner",
+            "     - Setup, hand-off and sign-off (ps)",
+            "     - Hold, hand-off and sign-off (ps)",
+            "     - Unconstrained",
+            "     - Result",
+        ]
+        for config, mode, corner, setup, setup_signoff, hold, hold_signoff, unconstrained, result in handoff:
+            lines += [f"   * - {config}", f"     - {mode}", f"     - {corner}", f"     - {setup}, {setup_signoff}",
+                      f"     - {hold}, {hold_signoff}", f"     - {unconstrained}", f"     - {result}"]
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"release_compare: wrote {args.output}")
