@@ -678,8 +678,19 @@ sample register, so that forwarding, write-back and emission need no change
        are the same file by sha256 (``make eco-top-same``)
    * - Partition scan chain 0
      - see `Scan`_
-     - one flip-flop longer, by the ECO's insertion; the own revision-2
-       shift check (``make scan-shift-rev2``) shifts 890 bits through it
+     - one flip-flop longer, by the ECO's insertion, so top chains 0, 4
+       and so on to 28 hold 988; the own revision-2 shift check (``make
+       scan-shift-rev2``) shifts every chain of both levels
+   * - Scan chain listing
+     - ``rev1/LEVEL/LEVEL.scan``
+     - ``rev2/LEVEL/LEVEL.scan``, traced from the revision-2 netlists; use
+       it for revision-2 patterns
+   * - Hand-off SDC
+     - ``rev1/LEVEL/LEVEL.MODE.CORNER.sdc``
+     - ``rev2/LEVEL/LEVEL.MODE.CORNER.sdc``, written from the revision-2
+       layouts. The partition's mean clock arrival is 0.1 ps later than in
+       revision 1 (see `Hand-off constraints`_), and the top's is the
+       same
    * - Latency
      - 11 cycles
      - 11 cycles

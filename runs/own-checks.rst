@@ -222,6 +222,33 @@ A listing whose header gives a length other than its count of flip-flop
 lines is refused when it is read (``chain 0 has length 888 in its header and
 889 flops``, exit 1).
 
+Hand-off constraints
+--------------------
+
+``make handoff-sdc-check`` reads each hand-off SDC into a session of its own
+that holds only the level's hand-off netlist and SPEF, the kit's Liberty of
+the corner and the children's views (the memories', and at the top the
+partition's of the same revision and corner). For each configuration, mode
+and corner (SS and FF) it counts the unconstrained endpoints, which must be
+none, and compares the worst setup and hold slack with the figures of the
+configuration's sign-off report, which must agree within 1 ps. A report
+without the figure, a file that can't be read or an endpoint list that
+can't be counted fails the case. ``make signoff`` runs it on the hand-off
+that it writes after the sign-off runs.
+
+``make handoff-sdc-check-edit`` runs it on a copy of the partition's func SS
+file with the output budget of ``fw_twiddle[53]`` 50 ps longer, and passes
+only if the check fails there (run kilim_dpu-10):
+
+.. code-block:: text
+
+   handoff-sdc: depth_partition func SS setup 16.834 ps (sign-off 30.746, -13.912), hold 24.116 ps (sign-off 24.147, -0.031), 0 unconstrained (0 more listed: 0 timed by a path delay, 0 constant): FAIL
+   handoff-sdc-check-edit: PASS (the check failed on the edited budget)
+
+The check compares worst slacks only, so a budget that sets no worst path
+can change unseen (``bin_valid`` 50 ps longer passed), and it does not run
+at TT.
+
 Reset
 -----
 
