@@ -9,10 +9,10 @@ from its east edge. It contains eight hardened copies of one partition,
 behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
 structure in the *Kilim-DPU specification*.
 
-Figures measured on a layout name the run that made them. Release 1.1 is
-signed off: its release run, a clean checkout of commit ``90a02c5``, gave
+Figures measured on a layout name the run that made them. Release 1.2 is
+signed off: its release run, a clean checkout of commit ``b07a4f3``, gave
 ``SIGNOFF PASS`` at every level of both revisions, and every own check
-passed (``runs/release-1.1.rst``). The figures come from that run's
+passed (``runs/release-1.2.rst``). The figures come from that run's
 sign-off runs, named |partition run|, |top run|, |eco run| and |eco top
 run|, and from its own checks.
 
@@ -110,8 +110,8 @@ are bounded to one core period and have no hold check, because each passes
 a two-flop synchronizer or the apply handshake.
 
 In |top run| sign-off's ``sdc`` and ``constrained`` checks pass, with a worst
-setup slack of +88.4 ps at the slow corner and a worst hold slack of
-+13.6 ps at the fast corner.
+setup slack of +52.0 ps at the slow corner and a worst hold slack of
++13.4 ps at the fast corner.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -133,7 +133,7 @@ early arrival for the minimum), and an output delay is the budget less it.
 A reference pin in the file would be evaluated at each corner, but timers
 read a reference pin differently (see the notes in ``tools/``), and one
 such file for each mode missed sign-off's slack by up to 25 ps. The means at
-each corner (run kilim_dpu-10, the same in both modes) are:
+each corner (release-1.2 run, the same in both modes) are:
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +188,13 @@ partitions facing it. Each partition builds its own tree from its pin, and
 30 ps of skew at both levels.
 
 The trunks are balanced against the top's registers once the top is routed
-and extracted, because the register tree comes out about 15 ps faster
-against the trunks than the tree builder's estimate. The route stage moves
-the trunk buffers from below the leaf buffer to the root buffer's output,
-and then sizes the trunk and channel buffers by timing on the extracted
-routes, so that the partitions' registers lie about 5 ps after the top's
-mean (run record kilim_dpu-08).
+and extracted, because the register tree comes out faster against the
+trunks than the tree builder's estimate. The route stage moves the trunk
+buffers from below the leaf buffer to the root buffer's output, and then
+sizes the trunk and channel buffers by timing on the extracted routes, so
+that the partitions' registers lie about 2.5 ps after the top's mean, where
+flat timing of both levels centres the two spreads (run records kilim_dpu-08
+and kilim_dpu-10).
 
 Inside each partition the 17 memories take their clocks through clock gates
 of their own: a bin memory's read clock is gated by its read enable and its
@@ -217,25 +218,25 @@ The figures below are at the slow corner.
      - Value
      - Source
    * - Insertion delay from the ``clk`` pin to the top's 6,076 registers
-     - 382.6 ps least, 388.3 ps mean, 393.7 ps most
+     - 377.7 ps least, 385.5 ps mean, 390.8 ps most
      - |top run|, final stage
    * - Spread of the top's registers
-     - 11.1 ps
+     - 13.1 ps
      - |top run|, final stage
    * - ``clk`` pin to the partitions' clock pins
-     - 194.7 to 197.2 ps
+     - 192.2 to 193.4 ps
      - |top run|, final stage
    * - Partition's own insertion delay, from its timing view
      - 195.9 ps
      - *Kilim-DPU specification*, section Clock structure
    * - ``clk`` pin to the partitions' registers
-     - about 390.6 to 393.1 ps, 2.3 to 4.8 ps after the top's mean
+     - about 388.1 to 389.3 ps, 2.6 to 3.8 ps after the top's mean
      - |top run|, final stage
    * - Skew across both levels, earliest to latest ``clk`` register
-     - 27.6 ps, against the project's own bound of 30 ps
-     - own checks of the release-1.1 run
+     - 26.3 ps, against the project's own bound of 30 ps
+     - own checks of the release-1.2 run
    * - Insertion delay from the ``reg_clk`` pin to its 214 registers
-     - 128.1 ps least, 132.6 ps mean, 134.1 ps most (spread 6.0 ps)
+     - 127.2 ps least, 132.3 ps mean, 134.7 ps most (spread 7.6 ps)
      - |top run|, final stage
 
 The port budgets count from the mean arrival at the top's registers, not from
@@ -247,7 +248,7 @@ budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
 parasitics of both, passes with setup +23.4 ps at the slow corner and hold
-+12.7 ps at the fast corner in ``func`` (own checks of the release-1.1 run).
++12.7 ps at the fast corner in ``func`` (own checks of the release-1.2 run).
 
 Latency
 -------
@@ -397,7 +398,7 @@ around the background memory.
 Power
 -----
 
-The block draws 551.1 mW on the bench's workload (sign-off power,
+The block draws 551.7 mW on the bench's workload (sign-off power,
 |top run|), about 3.1 W/mm2 (*Kilim-DPU specification*, section Power). Each
 partition draws 66.1 mW (|partition run|), about 0.094 A a rail at the
 typical corner's 0.7 V. Release 1.0 drew 1,461.7 mW and 179.8 mW on the same
@@ -492,19 +493,19 @@ The static drop limit of 3% a rail is shared as 0.8% for the partition and
      - sign-off ``ir``, |partition run|
    * - Top grid
      - 2.2%
-     - 0.85%
-     - 0.66%
+     - 0.77%
+     - 0.74%
      - sign-off ``ir``, |top run|
    * - Top grid, own cross-check
      - 2.2%
-     - 0.97%
-     - 0.80%
-     - own check ``make top-ir``, release-1.1 run
+     - 0.84%
+     - 0.95%
+     - own check ``make top-ir``, release-1.2 run
    * - Both levels
      - 3%
-     - 1.43%
-     - 1.35%
-     - own check ``make targets-ir``, release-1.1 run
+     - 1.30%
+     - 1.50%
+     - own check ``make targets-ir``, release-1.2 run
 
 Sign-off's ``ir`` check ties a hardened partition's current to the centre
 of each rectangle of its supply pins. The partition's abstract therefore
@@ -565,8 +566,8 @@ In revision 1 each partition chain holds 889 or 890 flip-flops, and each
 ``clk`` chain of the top 987 or 988 with its segment. Chain 35 holds 214. A
 pattern therefore shifts in 988 cycles, where release 1.1's top chains of up
 to 2,026 flip-flops took 2,026. The own scan-shift check takes these lengths
-from the scan chain listings and shifts every chain of both revisions (run
-kilim_dpu-10).
+from the scan chain listings and shifts every chain of both revisions (own
+checks of the release-1.2 run).
 
 Scan chain listing
 ~~~~~~~~~~~~~~~~~~
@@ -701,16 +702,17 @@ sample register, so that forwarding, write-back and emission need no change
      - see `Power`_
      - 66.2 mW (|eco run|)
    * - Block power, bench workload
-     - 551.1 mW (|top run|)
-     - 551.5 mW (|eco top run|)
+     - 551.7 mW (|top run|)
+     - 552.1 mW (|eco top run|)
 
 What was run and what was not
 -----------------------------
 
-Release 1.1's release run rebuilt every level from a clean checkout of
-``90a02c5``, judged all four configurations and ran the own checks of both
-revisions (``runs/release-1.1.rst``). Release 1.0's record is
-``runs/release-1.0.rst``.
+Release 1.2's release run rebuilt every level from a clean checkout of
+``b07a4f3``, judged all four configurations, ran the own checks of both
+revisions and checked every hand-off SDC against the runs
+(``runs/release-1.2.rst``). The records of releases 1.1 and 1.0 are
+``runs/release-1.1.rst`` and ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +724,7 @@ revisions (``runs/release-1.1.rst``). Release 1.0's record is
      - passed, 29 checks (|partition run|)
      - passed, 30 checks (|eco run|)
    * - Top, full sign-off
-     - passed, 29 checks (|top run|), and a second DRC draw (``--seed 2``)
+     - passed, 29 checks (|top run|)
      - passed, 30 checks (|eco top run|)
    * - Equivalence of the layout netlists with the RTL
      - both levels (own checks)
@@ -736,7 +738,13 @@ revisions (``runs/release-1.1.rst``). Release 1.0's record is
      - not run
    * - Top's static drop by the own cross-check
      - passed (``make top-ir``)
-     - passed (``make top-ir-rev2``), 0.97% and 0.80%
+     - passed (``make top-ir-rev2``), 0.84% and 0.95%
+   * - Hand-off SDC alone against sign-off, SS and FF, both modes
+     - passed, both levels (``make handoff-sdc-check``)
+     - passed, both levels
+   * - Scan shift from the scan chain listings
+     - passed, 36 top chains of 214 to 988 flip-flops
+     - passed, with chains 0, 4 and so on to 28 at 988
 
 The following was not run or not checked:
 
@@ -744,14 +752,18 @@ The following was not run or not checked:
   simulations are zero-delay.
 - The scan capture cycle and test-mode behaviour were not simulated.
 - DRC was judged on sampled windows: 36 of the partition's 152 and 368 of
-  the top's 1,836 in each run. On the released top layout the release
-  run's draw and a second one (``--seed 2``) passed. On release 1.1's first
+  the top's 1,836 in each run. On the released top layout only the release
+  run's draw ran; no second draw was made for release 1.2. On release 1.1's first
   top layout both draws had found the same marker, a via of the top 24 nm
   from a via inside a partition at a pin; the partition's abstract now
   gives the top its cuts near the edges, and the own check ``make
   boundary-cuts`` measures every pair of a top cut and a partition cut on
   the whole die (``runs/release-1.1.rst``). Antenna
   rules do not exist for ASAP7.
+- The hand-off SDC check compares worst slacks only, so a budget that sets
+  no worst path could change unseen, and it does not run at TT, where the
+  place-and-route tool's timer gives the partition's func setup 1.5 ps from
+  sign-off's.
 - Paths through the memories are timed on their typical view only, with
   their delays derated by 10% in place of 5%.
 - The equivalence check compares the functional mode only. Clock domain
@@ -775,7 +787,7 @@ The following was not run or not checked:
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |top run| replace:: release-1.1 run, kilim_dpu
-.. |partition run| replace:: release-1.1 run, depth_partition
-.. |eco run| replace:: release-1.1 run, depth_partition_rev2
-.. |eco top run| replace:: release-1.1 run, kilim_dpu_rev2
+.. |top run| replace:: release-1.2 run, kilim_dpu
+.. |partition run| replace:: release-1.2 run, depth_partition
+.. |eco run| replace:: release-1.2 run, depth_partition_rev2
+.. |eco top run| replace:: release-1.2 run, kilim_dpu_rev2

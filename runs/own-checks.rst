@@ -18,13 +18,12 @@ stale row (``scripts/pending.py``, with its unit tests in
 Latest run
 ----------
 
-The latest run is the release-1.1 run's (``make eco-equiv eco-top-same
+The latest run is the release-1.2 run's (``make eco-equiv eco-top-same
 own-checks own-checks-rev2 targets-ir top-ir-rev2`` at the end of ``make
-signoff``, in a clean checkout of ``90a02c5``), on the routed ``final``
-databases that the run built and judged (``runs/release-1.1.rst``). Every
-figure below was the same in the working tree's run at ``9b3f49b``, on the
-same partition layout and a top routed with the same abstract. Release 1.0's own checks are in
-``runs/release-1.0.rst``.
+signoff``, then ``make handoff-sdc-check``, in a clean checkout of
+``b07a4f3``), on the routed ``final`` databases that the run built and
+judged (``runs/release-1.2.rst``). The own checks of releases 1.1 and 1.0
+are in ``runs/release-1.1.rst`` and ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +41,8 @@ same partition layout and a top routed with the same abstract. Release 1.0's own
      - both layout netlists equivalent to the RTL
    * - ``scan-shift``
      - PASS
-     - partition 4 chains (889 to 890 flops, 922 cycles), top 36 chains
-       (214 to 2,026 flops, 2,058 cycles)
+     - lengths from the scan chain listings; partition 4 chains (889 to 890
+       flops, 922 cycles), top 36 chains (214 to 988 flops, 1,020 cycles)
    * - ``reset-xcheck``
      - PASS
      - ``STATUS`` reads 0x2 after both resets, from all X
@@ -53,8 +52,8 @@ same partition layout and a top routed with the same abstract. Release 1.0's own
        +35.8 ps at SS and +12.7 ps at FF
    * - ``targets``
      - PASS
-     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 18.2% / 2.4% /
-       16.3%; clock skew across the levels 27.6 ps against the own bound of
+     - utilization 62.0%, channels 10.01 to 10.07 um, SLVT 18.2% / 3.7% /
+       16.4%; clock skew across the levels 26.3 ps against the own bound of
        30 ps
    * - ``boundary-cuts``, ``boundary-cuts-rev2``
      - PASS
@@ -62,8 +61,9 @@ same partition layout and a top routed with the same abstract. Release 1.0's own
        V6 over the whole die, in both revisions' tops
    * - ``scan-shift-rev2``, ``reset-xcheck-rev2``
      - PASS
-     - the revision-2 partition in the revision-1 top: partition chain 0 of
-       890 flops (889 and the ECO's flip-flop), 36 top chains; ``STATUS``
+     - the revision-2 partition in the revision-1 top, lengths from the
+       revision-2 listings: partition chain 0 of 890 flops (889 and the
+       ECO's flip-flop), top chains 0, 4 and so on to 28 of 988; ``STATUS``
        0x2 from all X
    * - ``eco-equiv``, ``eco-top-same``
      - PASS
@@ -71,18 +71,20 @@ same partition layout and a top routed with the same abstract. Release 1.0's own
        the same file
    * - ``top-ir`` and ``targets-ir``
      - PASS
-     - top grid 0.97% (VDD) and 0.80% (VSS) against 2.2%; with the
-       partition's own 0.46% and 0.55%, 1.43% and 1.35% against 3% (after
-       the top's sign-off run of the release-1.1 run)
+     - top grid 0.84% (VDD) and 0.95% (VSS) against 2.2%; with the
+       partition's own 0.46% and 0.55%, 1.30% and 1.50% against 3% (after
+       the top's sign-off run of the release-1.2 run)
+   * - ``handoff-sdc-check``
+     - PASS
+     - 16 of 16 cases: every hand-off SDC alone at SS and FF in both modes
+       of the four configurations, no unconstrained endpoint, largest
+       difference from sign-off's worst slack 0.534 ps
 
-Revision 2's shift check takes the chain lengths from the revision-1
-stitch log and adds the ECO's flip-flop with ``--added 0:1``. Without it,
-on the same netlist, the check failed as it should:
-
-.. code-block:: text
-
-   scan: chain 0, 889 flops, FAIL: 0 outputs known too early, 20 wrong from cycle 889
-   SCAN FAIL
+Revision 2's shift check takes its lengths from the revision-2 listings,
+which the tracer writes from the ECO netlist, so the ECO's flip-flop is
+counted where it stands. Release 1.1's check added it by hand
+(``--added 0:1``) to the revision-1 stitch log's lengths and failed
+without it (``runs/release-1.1.rst``).
 
 Top-to-partition cut spacing
 ----------------------------

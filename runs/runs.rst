@@ -265,3 +265,12 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 530.9 x 331.8 um, longest chain 988
+   * - release 1.2, all four configurations
+     - release run of ``b07a4f3``: ``SIGNOFF PASS`` at both levels of both
+       revisions, own checks and the hand-off SDC check passed
+     - +30.7 / +52.0 / +12.2 / +52.0
+     - 0
+     - +12.5 / +13.4 / +12.5 / +13.4
+     - 0
+     - 0
+     - 66.1 / 551.7 / 66.2 / 552.1 mW, longest chain 988

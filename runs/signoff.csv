@@ -30,32 +30,32 @@ depth_partition_rev2,timed_endpoints,18102
 depth_partition_rev2,wire_length_um,283016
 kilim_dpu,bench_latency_cycles,11
 kilim_dpu,bench_samples_per_cycle,4
-kilim_dpu,cell_area_um2,4688.07
+kilim_dpu,cell_area_um2,4720.62
 kilim_dpu,core_area_um2,174319
 kilim_dpu,die_area_um2,176178
 kilim_dpu,excepted_endpoints,680
 kilim_dpu,exceptions,10
-kilim_dpu,hold_slack_ns,0.013641
+kilim_dpu,hold_slack_ns,0.013425
 kilim_dpu,max_delays_ns,10.7407
 kilim_dpu,period_ns,0.7407
-kilim_dpu,power_mw,551.114
-kilim_dpu,setup_slack_ns,0.088392
+kilim_dpu,power_mw,551.693
+kilim_dpu,setup_slack_ns,0.051978
 kilim_dpu,synth_cells,22101
 kilim_dpu,timed_endpoints,34280
-kilim_dpu,wire_length_um,272748
+kilim_dpu,wire_length_um,282314
 kilim_dpu_rev2,bench_latency_cycles,11
 kilim_dpu_rev2,bench_samples_per_cycle,4
-kilim_dpu_rev2,cell_area_um2,4688.07
+kilim_dpu_rev2,cell_area_um2,4720.62
 kilim_dpu_rev2,core_area_um2,174319
 kilim_dpu_rev2,die_area_um2,176178
 kilim_dpu_rev2,eco_cells,0
 kilim_dpu_rev2,excepted_endpoints,680
 kilim_dpu_rev2,exceptions,10
-kilim_dpu_rev2,hold_slack_ns,0.013641
+kilim_dpu_rev2,hold_slack_ns,0.013425
 kilim_dpu_rev2,max_delays_ns,10.7407
 kilim_dpu_rev2,period_ns,0.7407
-kilim_dpu_rev2,power_mw,551.506
-kilim_dpu_rev2,setup_slack_ns,0.088392
+kilim_dpu_rev2,power_mw,552.085
+kilim_dpu_rev2,setup_slack_ns,0.051978
 kilim_dpu_rev2,synth_cells,22101
 kilim_dpu_rev2,timed_endpoints,34280
-kilim_dpu_rev2,wire_length_um,272748
+kilim_dpu_rev2,wire_length_um,282314
