@@ -56,6 +56,11 @@ foreach name $trunk_buffers {
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -clk_nets {clk reg_clk} -root_buf BUFx12f_ASAP7_75t_L {*}$cts_args \
     -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
+
+# Move each root buffer to its clock pin
+# The timing view gives the clock pin its whole net as one lumped load, and 74 um of wire from the pin to the root
+# put every output's clock-to-output 2 ps later in the view than on the extracted net.
+move_input_buffers [get_ports {clk reg_clk}]
 detailed_placement
 
 # Read the constraints again behind the tree

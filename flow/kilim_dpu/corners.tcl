@@ -128,23 +128,33 @@ proc balance_partition_clock {internal_latency target reach} {
     if {[llength $trunks] != 2} {
         error "clock balance: expected two trunk buffers, found [llength $trunks]"
     }
-    set trunk_net [[[lindex $trunks 0] findITerm A] getNet]
+
+    # Find the stage above the trunks
+    # The tree builder drives both trunks from one buffer, or each from its own buffer of one level.
+    set trunk_nets {}
+    set drivers {}
     foreach trunk $trunks {
-        if {[[$trunk findITerm A] getNet] ne $trunk_net} {
-            error "clock balance: the trunk buffers do not share an input net"
+        set net [[$trunk findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "clock balance: [$net getName] has no driver"
         }
+        lappend trunk_nets $net
+        lappend drivers [$driver getInst]
     }
-    set driver [$trunk_net getFirstOutput]
-    if {$driver eq "NULL"} {
-        error "clock balance: [$trunk_net getName] has no driver"
+    set trunk_nets [lsort -unique $trunk_nets]
+    set drivers [lsort -unique $drivers]
+    set upper_nets [lsort -unique [lmap driver $drivers { [$driver findITerm A] getNet }]]
+    if {[llength $upper_nets] != 1} {
+        error "clock balance: the buffers that drive the trunks do not share an input net"
     }
-    set driver_inst [$driver getInst]
-    set upper_net [[$driver_inst findITerm A] getNet]
-    set stage_delay [expr {[get_property [get_pins [$driver_inst getName]/Y] arrival_max_rise] \
-        - [get_property [get_pins [$driver_inst getName]/A] arrival_max_rise]}]
+    set upper_net [lindex $upper_nets 0]
+    set delays [lmap driver $drivers { expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
+        - [get_property [get_pins [$driver getName]/A] arrival_max_rise]} }]
+    set stage_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     set predicted [expr {$offset - $stage_delay}]
     puts [format "flow: clock balance moving the trunks above %s (%.1f ps) would give %+.1f ps" \
-        [$driver_inst getName] $stage_delay $predicted]
+        [join [lmap driver $drivers { $driver getName }] " and "] $stage_delay $predicted]
     set closer [expr {abs($predicted - $target) < abs($offset - $target)}]
     set within_reach [expr {$offset > $target && $predicted < $target && $target - $predicted <= $reach}]
     if {!$closer && !$within_reach} {
@@ -159,12 +169,13 @@ proc balance_partition_clock {internal_latency target reach} {
         $input connect $upper_net
         $trunk setDoNotTouch 1
     }
-    foreach net [list $trunk_net $upper_net] {
+    foreach net [concat $trunk_nets [list $upper_net]] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts [format "flow: clock balance moved the trunk buffers from %s to %s" [$trunk_net getName] [$upper_net getName]]
+    puts [format "flow: clock balance moved the trunk buffers from %s to %s" \
+        [join [lmap net $trunk_nets { $net getName }] " and "] [$upper_net getName]]
     return 1
 }
 

@@ -30,6 +30,11 @@ hold_scan_enable
 # Every port gets its own buffer, so that the logic behind it sees a known driver and load. Repair had left five
 # register-port inputs without one.
 buffer_ports -inputs -outputs
+
+# Keep each input's buffer at its pin
+# The scan inputs follow once the chains are stitched, since stitching reconnects their nets.
+keep_input_buffers scan_in*
+
 puts "flow: cells fill [format %.1f [expr {100 * $cell_area / $row_area}]]% of the rows, target density $density"
 global_placement -timing_driven -density $density -random_seed 1
 

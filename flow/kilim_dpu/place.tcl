@@ -5,6 +5,17 @@ read_partition_views SS
 open_stage 6_scan_stitch
 estimate_parasitics -placement
 
+# Buffer the scan inputs of the top's own chains
+# The stitching joins scan_in[32] to scan_in[34] straight to their chains' first flops.
+foreach bit {32 33 34} {
+    set port_net [get_nets -of_objects [get_ports "scan_in\[$bit\]"]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $port_net -filter "direction == input"]
+}
+
+# Move each input's buffer to its pin and keep it there, the scan inputs' too
+move_input_buffers
+keep_input_buffers
+
 # Electrical repair, which also builds the scan enable tree
 repair_design
 detailed_placement

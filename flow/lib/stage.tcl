@@ -193,3 +193,70 @@ proc final_gate {name} {
     }
     puts "flow: $name gate passed (routes, supplies, constraints, slack)"
 }
+
+# Move each input port's buffer to its pin where placement left it more than 10 um away
+# The timing-driven placement buffers some inputs far inside, and buffer_ports then leaves them be. A long wire
+# between a pin and its buffer would make the timing view's driver delay longer than the extracted net gives. The
+# detailed placement that follows finds the nearest free site. The clock ports' root buffers are moved after the tree
+# is built.
+proc move_input_buffers {{ports {}}} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set limit [expr {10 * [$block getDbUnitsPerMicron]}]
+    set moved 0
+    if {![llength $ports]} {
+        set ports [all_inputs -no_clocks]
+    }
+    foreach port $ports {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        set master [$buffer getMaster]
+        if {![string match BUF* [$master getName]]} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lassign [$buffer getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) < $limit} {
+            continue
+        }
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        incr moved
+    }
+    puts "flow: $moved input buffers moved to their pins, of [llength $ports] ports"
+}
+
+# Keep the buffer that each input port drives
+# A timing view gives an input pin its whole net as one lumped load, so a long wire between the pin and its buffer
+# makes the view's driver delay a few ps longer than the extracted net gives. Repair may not move or remove the
+# buffer, nor buffer the pin's net. Ports that drive anything but one buffer, such as an enable held by case
+# analysis, stay free, as do ports whose names match a pattern in skip.
+proc keep_input_buffers {{skip {}}} {
+    set kept 0
+    foreach port [all_inputs -no_clocks] {
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern [get_full_name $port]]} {
+                set skipped 1
+            }
+        }
+        if {$skipped} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $port]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+            continue
+        }
+        set_dont_touch $net
+        incr kept
+    }
+    puts "flow: $kept input buffers kept at their pins"
+}
