@@ -32,6 +32,40 @@ $(1)/$(2).odb: $(1)/stamps/$(2).stamp
 	@$$(call layout,$(3),$(1),$(1)/logs/$(2).log)
 endef
 
+# Sign-off's timer: $(call handoff_timer,SCRIPT,LOG)
+# Extraction, hand-off constraints and their checks run in OpenROAD on the DEF, as sign-off's do. The router's own
+# extractor gives about 6% more capacitance, which moved the worst slacks by up to 13 ps, and in the router sign-off's
+# helper takes its other branch, which picked another reference register in 28 of 36 cases.
+HANDOFF_TIMER = openroad -no_splash -threads $(CHECK_THREADS) -exit
+handoff_timer = $(HANDOFF_TIMER) $(1) > $(2) 2>&1
+
+# Parasitics of a final layout as sign-off extracts them: $(call extraction,BUILD_DIR,PARTITION_LEF)
+# The timing views are written from them, and they are handed off with the views.
+define extraction
+$(1)/stamps/extract.stamp: $(1)/final.odb $(2) FORCE
+	@$$(STAMP) $$@ $(1)/final.def $(2) flow/handoff/extract.tcl flow/lib/kit.tcl --text '$$(HANDOFF_TIMER)'
+
+$(1)/extracted.spef: $(1)/stamps/extract.stamp
+	@mkdir -p $(1)/logs
+	@echo "extract: $(1)"
+	@BUILD_DIR=$(1) $(if $(2),PARTITION_VIEWS=$(patsubst %/,%,$(dir $(2)))) SPEF_OUT=$$@ \
+		$$(call handoff_timer,flow/handoff/extract.tcl,$(1)/logs/extract.log) || { tail -20 $(1)/logs/extract.log; exit 1; }
+	@grep '^extract: wrote' $(1)/logs/extract.log
+endef
+
+# Copy the kit's sequential cells as sign-off's timer reads them, without a condition on the clock gates' falling arcs
+# With scan_en held high the condition disables the default arc in OpenSTA and moves the gated registers' clock
+# (0.7 ps on the partition's mean at SS).
+LIBERTY_COPIES := build/liberty
+$(LIBERTY_COPIES)/copied.stamp: scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_sdc.py liberty --out $(@D) $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_*LVT_*_nldm_*.lib) \
+		> $(@D)/copied.log || { cat $(@D)/copied.log; exit 1; }
+	@touch $@
+
+# Inputs of every timing view stage
+VIEW_SCRIPTS := flow/handoff/timing_view.tcl scripts/liberty_arcs.py $(LIBERTY_COPIES)/copied.stamp
+
 # ---------------------------------------------------------------------------
 # Partition
 # ---------------------------------------------------------------------------
@@ -102,14 +136,19 @@ $(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/lib/merge_gds.py
 PART_CUTS := V1:21/0:0.1 V2:25/0:0.1 V3:35/0:2.0 V4:45/0:2.0 V5:55/0:2.0
 add_cuts = klayout -zz -r scripts/add_cut_obstructions.py -rd lef=$(1) -rd gds=$(2) -rd cuts="$(PART_CUTS)" > $(3) 2>&1 \
 	|| { tail -5 $(3); exit 1; }; grep '^cut obstructions:' $(3)
-$(PART_DIR)/stamps/views.stamp: $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py $(PART_SETUP) $(PART_SDC_FILES) FORCE
-	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py $(PART_SETUP) $(PART_SDC_FILES) --text '$(PNR_COMMAND) $(PART_CUTS)'
+$(eval $(call extraction,$(PART_DIR),))
+
+PART_VIEW_INPUTS := $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/extracted.spef $(PART_FLOW)/views.tcl \
+	$(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py \
+	$(VIEW_SCRIPTS) $(PART_SETUP) $(PART_SDC_FILES)
+$(PART_DIR)/stamps/views.stamp: $(PART_VIEW_INPUTS) FORCE
+	@$(STAMP) $@ $(PART_VIEW_INPUTS) --text '$(PNR_COMMAND) $(PART_CUTS)'
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/stamps/views.stamp
 	@mkdir -p $(PART_DIR)/views $(PART_DIR)/logs
 	@for corner in SS TT FF; do \
 		echo "layout: views at $$corner"; \
-		export VIEW_CORNER=$$corner; \
+		export VIEW_CORNER=$$corner LIBERTY_COPIES=$(LIBERTY_COPIES); \
 		$(call layout,$(PART_FLOW)/views.tcl,$(PART_DIR),$(PART_DIR)/logs/views_$$corner.log) || exit 1; \
 	done
 	@$(call add_cuts,$@,$(PART_DIR)/final.gds,$(PART_DIR)/logs/views_cuts.log)
@@ -406,30 +445,45 @@ own-checks-rev2: scan-shift-rev2 reset-xcheck-rev2 boundary-cuts-rev2
 
 .PHONY: top-views handoff signoff
 
-# Abstract and timing views of the final top, one corner a session
-$(TOP_DIR)/stamps/views.stamp: $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(TOP_SETUP) $(TOP_SDC_FILES) FORCE
-	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(TOP_SETUP) $(TOP_SDC_FILES) --text '$(PNR_COMMAND)'
+# Abstract and timing views of the final top, one mode and corner a session
+$(eval $(call extraction,$(TOP_DIR),$(TOP_VIEW_LEF)))
+
+TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/extracted.spef $(TOP_VIEW_LEF) $(PART_DIR)/views/$(PART)_ss.lib \
+	$(PART_DIR)/views/$(PART)_tt.lib $(PART_DIR)/views/$(PART)_ff.lib $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) \
+	scripts/absorb_pin_shapes.py $(VIEW_SCRIPTS) $(TOP_SETUP) $(TOP_SDC_FILES)
+$(TOP_DIR)/stamps/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+	@$(STAMP) $@ $(TOP_VIEW_INPUTS) --text '$(PNR_COMMAND)'
+
+# $(call top_views,BUILD_DIR,LABEL), in a recipe
+top_views = mkdir -p $(1)/views $(1)/logs; \
+	for mode in func scan_shift; do for corner in SS TT FF; do \
+		echo "layout: $(2) views of $$mode at $$corner"; \
+		export VIEW_MODE=$$mode VIEW_CORNER=$$corner LIBERTY_COPIES=$(LIBERTY_COPIES); \
+		$(call layout,$(TOP_FLOW)/views.tcl,$(1),$(1)/logs/views_$$mode.$$corner.log) || exit 1; \
+	done; done
 
 $(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/stamps/views.stamp
-	@mkdir -p $(TOP_DIR)/views $(TOP_DIR)/logs
-	@for corner in SS TT FF; do \
-		echo "layout: top views at $$corner"; \
-		export VIEW_CORNER=$$corner; \
-		$(call layout,$(TOP_FLOW)/views.tcl,$(TOP_DIR),$(TOP_DIR)/logs/views_$$corner.log) || exit 1; \
-	done
+	@$(call top_views,$(TOP_DIR),top)
 
 top-views: $(TOP_DIR)/views/$(TOP).lef
 
 # Netlist of a final database: $(call handoff_netlist,BUILD_DIR,OUT)
 handoff_netlist = NETLIST_OUT=$(2) $(call layout,flow/handoff/write_netlist.tcl,$(1),$(1)/logs/netlist.log)
 
-# Copy one level's views: $(call handoff_level,BUILD_DIR,VIEWS_DIR,LEVEL,OUT_DIR,SDC_DIR)
-# The parasitics and constraints come from the hand-off constraint step (make handoff-sdc).
+# Timing views of each level
+# The partition's ports time alike in both modes, so it has one view a corner. The top has one a mode and corner,
+# because test_mode reroutes its resets around their synchronizers in scan_shift.
+PART_VIEW_LIBS := $(PART)_ss.lib $(PART)_tt.lib $(PART)_ff.lib
+TOP_VIEW_LIBS := $(foreach mode,func scan_shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))
+
+# Copy one level's views: $(call handoff_level,BUILD_DIR,VIEWS_DIR,LEVEL,OUT_DIR,SDC_DIR,VIEW_LIBS)
+# The parasitics and constraints come from the hand-off constraint step (make handoff-sdc), which copies the
+# parasitics that the views were written from.
 define handoff_level
 	@mkdir -p $(4)
 	@cp $(1)/final.gds $(4)/$(3).gds
 	@cp $(5)/$(3).spef $(4)/$(3).spef
-	@cp $(2)/$(3).lef $(2)/$(3)_ss.lib $(2)/$(3)_tt.lib $(2)/$(3)_ff.lib $(4)/
+	@cp $(2)/$(3).lef $(addprefix $(2)/,$(6)) $(4)/
 	@cp $(5)/$(3).func.ss.sdc $(5)/$(3).func.tt.sdc $(5)/$(3).func.ff.sdc $(5)/$(3).scan_shift.ss.sdc \
 		$(5)/$(3).scan_shift.tt.sdc $(5)/$(3).scan_shift.ff.sdc $(4)/
 	@$(call handoff_netlist,$(1),$(4)/$(3).v)
@@ -448,10 +502,10 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_SIGNOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 handoff: partition-final partition-views top-final top-views eco-partition eco-top eco-top-views handoff-sdc
 	@rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART),$(HANDOFF_SDC_DIR)/rev1/$(PART))
-	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP),$(HANDOFF_SDC_DIR)/rev1/$(TOP))
-	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART),$(HANDOFF_SDC_DIR)/rev2/$(PART))
-	$(call handoff_level,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev2/$(TOP),$(HANDOFF_SDC_DIR)/rev2/$(TOP))
+	$(call handoff_level,$(PART_DIR),$(PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev1/$(PART),$(HANDOFF_SDC_DIR)/rev1/$(PART),$(PART_VIEW_LIBS))
+	$(call handoff_level,$(TOP_DIR),$(TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev1/$(TOP),$(HANDOFF_SDC_DIR)/rev1/$(TOP),$(TOP_VIEW_LIBS))
+	$(call handoff_level,$(ECO_PART_DIR),$(ECO_PART_DIR)/views,$(PART),$(HANDOFF_DIR)/rev2/$(PART),$(HANDOFF_SDC_DIR)/rev2/$(PART),$(PART_VIEW_LIBS))
+	$(call handoff_level,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/views,$(TOP),$(HANDOFF_DIR)/rev2/$(TOP),$(HANDOFF_SDC_DIR)/rev2/$(TOP),$(TOP_VIEW_LIBS))
 	@$(MAKE) --no-print-directory scan-listings
 	@for revision in rev1 rev2; do for level in $(PART) $(TOP); do \
 		cp $(SCAN_LISTING_DIR)/$$revision/$$level.scan $(HANDOFF_DIR)/$$revision/$$level/ || exit 1; \
@@ -469,34 +523,18 @@ handoff: partition-final partition-views top-final top-views eco-partition eco-t
 # never made here.
 HANDOFF_BUILD ?= build
 HANDOFF_SDC_DIR ?= build/handoff_sdc
-HANDOFF_SDC_SCRIPTS := flow/handoff/extract.tcl flow/handoff/write_sdc.tcl scripts/handoff_sdc.py flow/lib/kit.tcl
+HANDOFF_SDC_SCRIPTS := flow/handoff/write_sdc.tcl scripts/handoff_sdc.py flow/lib/kit.tcl
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-edit
 
-# Sign-off's timer: $(call handoff_timer,SCRIPT,LOG)
-# Extraction and constraints run in OpenROAD on the DEF, as sign-off's do. The router's own extractor gives about 6%
-# more capacitance, which moved the worst slacks by up to 13 ps, and in the router sign-off's helper takes its other
-# branch, which picked another reference register in 28 of 36 cases.
-HANDOFF_TIMER := openroad -no_splash -threads $(CHECK_THREADS) -exit
-handoff_timer = $(HANDOFF_TIMER) $(1) > $(2) 2>&1
-
-# Copy the kit's sequential cells as sign-off's timer reads them, without a condition on the clock gates' falling arcs
-HANDOFF_LIBERTY := $(HANDOFF_SDC_DIR)/liberty
-$(HANDOFF_LIBERTY)/copied.stamp: scripts/handoff_sdc.py
-	@mkdir -p $(@D)
-	@python3 scripts/handoff_sdc.py liberty --out $(@D) $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_*LVT_*_nldm_*.lib) \
-		> $(@D)/copied.log || { cat $(@D)/copied.log; exit 1; }
-	@touch $@
-
-# Extract one level and write its constraints: $(call handoff_sdc,BUILD_DIR,PARTITION_VIEWS,LEVEL,OUT_DIR)
+# Copy one level's parasitics and write its constraints: $(call handoff_sdc,BUILD_DIR,PARTITION_VIEWS,LEVEL,OUT_DIR)
 define handoff_sdc
 	@mkdir -p $(4)/logs
 	@echo "handoff-sdc: parasitics of $(1)"
-	@BUILD_DIR=$(1) $(if $(2),PARTITION_VIEWS=$(2)) SPEF_OUT=$(4)/$(3).spef \
-		$(call handoff_timer,flow/handoff/extract.tcl,$(4)/logs/extract.log) || { tail -20 $(4)/logs/extract.log; exit 1; }
+	@cp $(1)/extracted.spef $(4)/$(3).spef
 	@for mode in func scan_shift; do for corner in SS TT FF; do \
 		case=$(4)/logs/$(3).$$mode.$$corner; \
 		SDC_LEVEL=$(3) SDC_MODE=$$mode SDC_CORNER=$$corner BUILD_DIR=$(1) PARTITION_VIEWS=$(2) SDC_SPEF=$(4)/$(3).spef \
-			SDC_LIBERTY=$(HANDOFF_LIBERTY) SDC_RAW=$$case.raw SDC_REFERENCES=$$case.references \
+			SDC_LIBERTY=$(LIBERTY_COPIES) SDC_RAW=$$case.raw SDC_REFERENCES=$$case.references \
 			$(call handoff_timer,flow/handoff/write_sdc.tcl,$$case.log) || { tail -20 $$case.log; exit 1; }; \
 		grep '^sdc: .* mean clock arrival' $$case.log; \
 		python3 scripts/handoff_sdc.py write --raw $$case.raw --references $$case.references --level $(3) \
@@ -507,11 +545,12 @@ endef
 
 # Rules of one level: $(call handoff_sdc_rules,BUILD_DIR,PARTITION_VIEWS,LEVEL,OUT_DIR)
 define handoff_sdc_rules
-$(4)/stamps/sdc.stamp: FORCE
-	@$$(STAMP) $$@ $(1)/final.def $(if $(2),$(2)/$(PART).lef $(2)/$(PART)_ss.lib $(2)/$(PART)_tt.lib \
-		$(2)/$(PART)_ff.lib) $(wildcard constraints/$(3)*.sdc) $(HANDOFF_SDC_SCRIPTS) --text '$$(HANDOFF_TIMER)'
+$(4)/stamps/sdc.stamp: $(if $(filter build,$(HANDOFF_BUILD)),$(1)/extracted.spef) FORCE
+	@$$(STAMP) $$@ $(1)/final.def $(1)/extracted.spef $(if $(2),$(2)/$(PART).lef $(2)/$(PART)_ss.lib \
+		$(2)/$(PART)_tt.lib $(2)/$(PART)_ff.lib) $(wildcard constraints/$(3)*.sdc) $(HANDOFF_SDC_SCRIPTS) \
+		--text '$$(HANDOFF_TIMER)'
 
-$(4)/$(3).spef: $(4)/stamps/sdc.stamp $(HANDOFF_LIBERTY)/copied.stamp
+$(4)/$(3).spef: $(4)/stamps/sdc.stamp $(LIBERTY_COPIES)/copied.stamp
 	$$(call handoff_sdc,$(1),$(2),$(3),$(4))
 
 $(foreach mode,func scan_shift,$(foreach corner,ss tt ff,$(4)/$(3).$(mode).$(corner).sdc)): $(4)/$(3).spef
@@ -567,17 +606,122 @@ handoff-sdc-check-edit:
 		echo "handoff-sdc-check-edit: PASS (the check failed on the edited budget)"; \
 	else echo "handoff-sdc-check-edit: FAIL (the check passed an edited budget)"; exit 1; fi
 
+# Time every endpoint under each hand-off SDC and under the project's constraints, in both modes at SS, TT and FF
+# Both sessions read the level's hand-off netlist and SPEF in sign-off's timer. Every endpoint's setup and hold slack
+# must agree within 1 ps, and an endpoint timed in only one session fails.
+ENDPOINT_LOGS := $(CHECK_DIR)/handoff_endpoints
+
+# One session: $(call endpoint_session,LEVEL,REVISION,CORNER,SOURCE,OUT), SOURCE being ENDPOINT_SDC=FILE or
+# ENDPOINT_MODE=MODE, in a recipe
+endpoint_session = ENDPOINT_LEVEL=$(1) ENDPOINT_FOLDER=$(HANDOFF_CHECK_DIR)/$(2)/$(1) \
+	ENDPOINT_PARTITION=$(HANDOFF_CHECK_DIR)/$(2)/$(PART) ENDPOINT_CORNER=$(3) ENDPOINT_LIBERTY=$(LIBERTY_COPIES) \
+	$(4) ENDPOINT_OUT=$(5).tsv $(call handoff_timer,scripts/endpoint_slacks.tcl,$(5).log)
+
+# One case: $(call endpoint_case,LEVEL,REVISION,MODE,CORNER,SDC,NAME), in a recipe
+# Each session lists the endpoints that its timer holds. An endpoint that one lists with a slack and the other does
+# not list is then timed in a second session of the other.
+endpoint_case = base=$(ENDPOINT_LOGS)/$(6); \
+	( $(call endpoint_session,$(1),$(2),$(4),ENDPOINT_SDC=$(5),$$base.handoff) ) & \
+	( $(call endpoint_session,$(1),$(2),$(4),ENDPOINT_MODE=$(3),$$base.project) ) & \
+	wait; \
+	for side in handoff project; do grep -q '^endpoints: ' $$base.$$side.log || { tail -5 $$base.$$side.log; \
+		echo "handoff-sdc: $(6): the $$side session wrote no endpoints: FAIL"; false; }; done && \
+	python3 scripts/handoff_sdc.py missing --handoff $$base.handoff.tsv --project $$base.project.tsv \
+		--handoff-out $$base.handoff.pins --project-out $$base.project.pins > /dev/null && \
+	: > $$base.handoff.extra.tsv && : > $$base.project.extra.tsv && \
+	if [ -s $$base.handoff.pins ]; then ENDPOINT_PINS=$$base.handoff.pins \
+		$(call endpoint_session,$(1),$(2),$(4),ENDPOINT_SDC=$(5),$$base.handoff.extra); fi && \
+	if [ -s $$base.project.pins ]; then ENDPOINT_PINS=$$base.project.pins \
+		$(call endpoint_session,$(1),$(2),$(4),ENDPOINT_MODE=$(3),$$base.project.extra); fi && \
+	python3 scripts/handoff_sdc.py endpoints --case $(6) --handoff $$base.handoff.tsv --project $$base.project.tsv \
+		--handoff-extra $$base.handoff.extra.tsv --project-extra $$base.project.extra.tsv
+
+.PHONY: handoff-sdc-endpoints handoff-sdc-endpoints-edit
+handoff-sdc-endpoints: $(LIBERTY_COPIES)/copied.stamp
+	@mkdir -p $(ENDPOINT_LOGS)
+	@status=0; \
+	for revision in rev1 rev2; do for level in $(PART) $(TOP); do \
+		for mode in func scan_shift; do for corner in SS TT FF; do \
+			sdc=$(HANDOFF_CHECK_DIR)/$$revision/$$level/$$level.$$mode.$$(echo $$corner | tr A-Z a-z).sdc; \
+			$(call endpoint_case,$$level,$$revision,$$mode,$$corner,$$sdc,$$level.$$revision.$$mode.$$corner) \
+				|| status=1; \
+		done; done; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "handoff-sdc-endpoints: PASS"; else echo "handoff-sdc-endpoints: FAIL"; exit 1; fi
+
+# Check a copy of the partition's func SS file with the output budget of bin_valid 50 ps longer
+# The worst-slack check passed this edit in release 1.2, because bin_valid sets no worst path. This one must fail.
+HANDOFF_ENDPOINT_EDIT_PORT ?= bin_valid
+handoff-sdc-endpoints-edit: $(LIBERTY_COPIES)/copied.stamp
+	@mkdir -p $(ENDPOINT_LOGS)
+	@sdc=$(ENDPOINT_LOGS)/edited.func.ss.sdc; \
+	python3 scripts/handoff_sdc.py edit --sdc $(HANDOFF_CHECK_DIR)/rev1/$(PART)/$(PART).func.ss.sdc \
+		--port '$(HANDOFF_ENDPOINT_EDIT_PORT)' --add 50 --out $$sdc || exit 1; \
+	$(call endpoint_case,$(PART),rev1,func,SS,$$sdc,edited) > $(ENDPOINT_LOGS)/edited.log; status=$$?; \
+	cat $(ENDPOINT_LOGS)/edited.log; \
+	if [ $$status != 0 ] && grep -q '^handoff-sdc: edited: .*: FAIL$$' $(ENDPOINT_LOGS)/edited.log; then \
+		echo "handoff-sdc-endpoints-edit: PASS (the check failed on the edited budget)"; \
+	else echo "handoff-sdc-endpoints-edit: FAIL (the check passed an edited budget)"; exit 1; fi
+
+# Time each hand-off timing view against its level's hand-off netlist, port by port
+# For each level, revision, mode and corner, one session times the view alone in a one-cell netlist under the hand-off
+# SDC, read as the integration notes say, and another the hand-off netlist and SPEF under the same SDC. Each port's
+# worst setup and hold slack and each port-to-port path must agree within 2 ps, and a port that only one session
+# times fails. The partition's one view a corner is checked in both modes.
+MODEL_LOGS := $(CHECK_DIR)/model
+
+# $(call model_view,LEVEL,REVISION,MODE,CORNER), the view file of a case
+model_view = $(HANDOFF_CHECK_DIR)/$(2)/$(1)/$(if $(filter $(TOP),$(1)),$(1)_$(3)_$(4),$(1)_$(4)).lib
+
+# One case: $(call model_case,LEVEL,REVISION,MODE,CORNER,VIEW,NAME), in a recipe, CORNER in lower case
+model_case = base=$(MODEL_LOGS)/$(6); corner=$$(echo $(4) | tr a-z A-Z); \
+	python3 scripts/model_check.py wrapper --view $(5) --level $(1) --out $$base.model.v > $$base.wrapper.log \
+		|| { cat $$base.wrapper.log; false; } && \
+	for side in view netlist; do \
+		MODEL_LEVEL=$(1) MODEL_SIDE=$$side MODEL_CORNER=$$corner MODEL_SDC=$(HANDOFF_CHECK_DIR)/$(2)/$(1)/$(1).$(3).$(4).sdc \
+		MODEL_FOLDER=$(HANDOFF_CHECK_DIR)/$(2)/$(1) MODEL_PARTITION=$(HANDOFF_CHECK_DIR)/$(2)/$(PART) \
+		MODEL_LIBERTY=$(LIBERTY_COPIES) MODEL_VIEW=$(5) MODEL_WRAPPER=$$base.model.v MODEL_OUT=$$base.$$side.tsv \
+			$(call check_layout,scripts/model_check.tcl,$$base.$$side.log) \
+			|| { tail -5 $$base.$$side.log; echo "model: $(6): the $$side session failed: FAIL"; exit 1; }; \
+	done && \
+	python3 scripts/model_check.py compare --case $(6) --view $$base.view.tsv --netlist $$base.netlist.tsv
+
+.PHONY: model-check model-check-edit
+model-check: $(LIBERTY_COPIES)/copied.stamp
+	@mkdir -p $(MODEL_LOGS)
+	@status=0; \
+	for revision in rev1 rev2; do \
+		$(foreach level,$(PART) $(TOP),$(foreach mode,func scan_shift,$(foreach corner,ss tt ff,\
+			( $(call model_case,$(level),$$revision,$(mode),$(corner),$(call model_view,$(level),$$revision,$(mode),$(corner)),$(level).$$revision.$(mode).$(corner)) ) || status=1;))) \
+	done; \
+	if [ $$status = 0 ]; then echo "model-check: PASS"; else echo "model-check: FAIL"; exit 1; fi
+
+# Check a copy of the partition's SS view with one clock-to-output arc of one port 5 ps longer
+MODEL_EDIT_PIN ?= bin_valid
+model-check-edit: $(LIBERTY_COPIES)/copied.stamp
+	@mkdir -p $(MODEL_LOGS)
+	@view=$(MODEL_LOGS)/edited_ss.lib; \
+	python3 scripts/liberty_arcs.py shift --view $(call model_view,$(PART),rev1,func,ss) --pin '$(MODEL_EDIT_PIN)' \
+		--arc rising_edge --add 5 --out $$view || exit 1; \
+	( $(call model_case,$(PART),rev1,func,ss,$$view,edited) ) > $(MODEL_LOGS)/edited.log; status=$$?; \
+	cat $(MODEL_LOGS)/edited.log; \
+	if [ $$status != 0 ] && grep -q '^model: edited: .*: FAIL$$' $(MODEL_LOGS)/edited.log; then \
+		echo "model-check-edit: PASS (the check failed on the edited view)"; \
+	else echo "model-check-edit: FAIL (the check passed an edited view)"; exit 1; fi
+
 # Rebuild every level to GDS, the ECO included, and run the sign-off command and the own checks
 # The command runs once a level, one at a time, the partition before the top, and records each run's figures in
-# runs/signoff.csv, which a release commits. The hand-off is then written and each of its SDC files timed against the
-# runs. Every run goes on past a failure, and the target fails at the end if any did.
-signoff: partition-final partition-views top-final eco-partition eco-top
+# runs/signoff.csv, which a release commits. The hand-off is then written, each of its SDC files is timed against the
+# runs and, endpoint by endpoint, against the project's constraints, and each timing view against its netlist. Every
+# run goes on past a failure, and the target fails at the end if any did.
+signoff: partition-final partition-views top-final top-views eco-partition eco-top eco-top-views
 	@status=0; \
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
 		signoff run signoff/$$config.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-equiv eco-top-same own-checks own-checks-rev2 targets-ir top-ir-rev2 || status=1; \
-	{ $(MAKE) --no-print-directory -j2 handoff-sdc && $(MAKE) --no-print-directory handoff handoff-sdc-check; } || status=1; \
+	{ $(MAKE) --no-print-directory -j2 handoff-sdc && $(MAKE) --no-print-directory handoff handoff-sdc-check \
+		handoff-sdc-endpoints handoff-sdc-endpoints-edit model-check model-check-edit; } || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run passed"; else echo "signoff: some runs failed, see above"; exit 1; fi
 
 # Small copies of the layout pictures for the documents

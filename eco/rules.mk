@@ -79,11 +79,13 @@ $(ECO_PART_DIR)/final.gds: $(ECO_PART_DIR)/final.odb flow/lib/merge_gds.py
 	@grep '^gds:' $(ECO_PART_DIR)/logs/gds.log
 
 # Abstract and timing views, one corner a session
-$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb $(ECO_PART_DIR)/final.gds eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py
+$(eval $(call extraction,$(ECO_PART_DIR),))
+
+$(ECO_PART_DIR)/views/$(PART).lef: $(ECO_PART_DIR)/final.odb $(ECO_PART_DIR)/final.gds $(ECO_PART_DIR)/extracted.spef eco/partition_views.tcl $(PART_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py scripts/split_supply_pins.py scripts/add_cut_obstructions.py $(VIEW_SCRIPTS)
 	@mkdir -p $(ECO_PART_DIR)/views
 	@for corner in SS TT FF; do \
 		echo "layout: views at $$corner"; \
-		export VIEW_CORNER=$$corner; \
+		export VIEW_CORNER=$$corner LIBERTY_COPIES=$(LIBERTY_COPIES); \
 		$(call layout,eco/partition_views.tcl,$(ECO_PART_DIR),$(ECO_PART_DIR)/logs/views_$$corner.log) || exit 1; \
 	done
 	@$(call add_cuts,$@,$(ECO_PART_DIR)/final.gds,$(ECO_PART_DIR)/logs/views_cuts.log)
@@ -130,18 +132,16 @@ $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/handoff/write_netlist.tcl
 
 eco-top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/reports/final_rev2.rpt $(TOP_DIR)/final.v
 
-# Abstract and timing views of the revision-2 top, with the revision-2 partition's timing, one corner a session
+# Abstract and timing views of the revision-2 top, with the revision-2 partition's timing, one mode and corner a
+# session
 .PHONY: eco-top-views
 eco-top-views: $(ECO_TOP_DIR)/views/$(TOP).lef
 
+$(eval $(call extraction,$(ECO_TOP_DIR),$(ECO_VIEWS)/$(PART).lef))
+
 $(ECO_TOP_DIR)/views/$(TOP).lef: export PARTITION_VIEWS = $(ECO_VIEWS)
-$(ECO_TOP_DIR)/views/$(TOP).lef: $(ECO_TOP_DIR)/final.odb $(ECO_VIEWS)/$(PART).lef $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(TOP_SETUP) $(TOP_SDC_FILES)
-	@mkdir -p $(ECO_TOP_DIR)/views $(ECO_TOP_DIR)/logs
-	@for corner in SS TT FF; do \
-		echo "layout: revision-2 top views at $$corner"; \
-		export VIEW_CORNER=$$corner; \
-		$(call layout,$(TOP_FLOW)/views.tcl,$(ECO_TOP_DIR),$(ECO_TOP_DIR)/logs/views_$$corner.log) || exit 1; \
-	done
+$(ECO_TOP_DIR)/views/$(TOP).lef: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/extracted.spef $(ECO_VIEWS)/$(PART).lef $(TOP_FLOW)/views.tcl $(ABSTRACT_SCRIPT) scripts/absorb_pin_shapes.py $(VIEW_SCRIPTS) $(TOP_SETUP) $(TOP_SDC_FILES)
+	@$(call top_views,$(ECO_TOP_DIR),revision-2 top)
 
 # Sign-off of both levels, the partition first
 eco-signoff: eco-partition eco-top

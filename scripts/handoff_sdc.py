@@ -185,6 +185,85 @@ def liberty(args):
         print("sdc: %s with %d falling arcs of clock gates made unconditional" % (out, count))
 
 
+def slack(text):
+    """Read an endpoint slack in ps, None where no path reaches it"""
+    if text.lstrip("-").upper() == "INF":
+        return None
+    number = float(text)
+    return None if abs(number) >= 1e29 else number
+
+
+def read_endpoints(path):
+    """Return each endpoint's setup and hold slack from a session's listing"""
+    found = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise ValueError("%s:%d cannot be read: %s" % (path, number, line.strip()))
+            found[fields[0]] = (slack(fields[1]), slack(fields[2]))
+    if not found:
+        raise ValueError("%s lists no endpoint" % path)
+    return found
+
+
+def missing(args):
+    """List the endpoints that one session timed and the other did not list, for the other to time"""
+    handoff = read_endpoints(args.handoff)
+    project = read_endpoints(args.project)
+    for ours, theirs, out in ((handoff, project, args.handoff_out), (project, handoff, args.project_out)):
+        names = sorted(name for name, slacks in theirs.items()
+                       if name not in ours and any(slack is not None for slack in slacks))
+        with open(out, "w") as handle:
+            handle.writelines(name + "\n" for name in names)
+        print("handoff-sdc: %d endpoints for %s" % (len(names), out))
+
+
+def merge(path, extra):
+    """Add a session's second listing to its first"""
+    found = read_endpoints(path)
+    if extra:
+        with open(extra) as handle:
+            if handle.read().strip():
+                found.update(read_endpoints(extra))
+    return found
+
+
+def endpoints(args):
+    """Compare every endpoint's slacks under the hand-off SDC with those under the project's constraints"""
+    handoff = merge(args.handoff, args.handoff_extra)
+    project = merge(args.project, args.project_extra)
+    misses = []
+    worst = {"setup": (0.0, None), "hold": (0.0, None)}
+    compared = 0
+    for name in sorted(set(handoff) | set(project)):
+        for index, side in enumerate(("setup", "hold")):
+            ours = handoff.get(name, (None, None))[index]
+            theirs = project.get(name, (None, None))[index]
+            if ours is None and theirs is None:
+                continue
+            if ours is None or theirs is None:
+                misses.append("%s %s is timed only under the %s" % (name, side, "project's constraints"
+                                                                     if ours is None else "hand-off SDC"))
+                continue
+            compared += 1
+            difference = ours - theirs
+            if worst[side][1] is None or abs(difference) > abs(worst[side][0]):
+                worst[side] = (difference, name)
+            if abs(difference) > args.tolerance:
+                misses.append("%s %s: hand-off %.3f ps, project %.3f ps, %+.3f" % (name, side, ours, theirs, difference))
+    for line in misses[:args.show]:
+        print("handoff-sdc: %s: %s" % (args.case, line))
+    if len(misses) > args.show:
+        print("handoff-sdc: %s: %d more misses" % (args.case, len(misses) - args.show))
+    result = "FAIL" if misses or not compared else "pass"
+    print("handoff-sdc: %s: %d endpoint slacks compared, largest setup difference %+.3f ps at %s, largest hold "
+          "difference %+.3f ps at %s, %d misses: %s"
+          % (args.case, compared, worst["setup"][0], worst["setup"][1], worst["hold"][0], worst["hold"][1],
+             len(misses), result))
+    return 0 if result == "pass" else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a hand-off SDC with literal values only")
     steps = parser.add_subparsers(dest="step", required=True)
@@ -206,13 +285,26 @@ def main():
     copying = steps.add_parser("liberty", help="copy the kit's sequential cells as sign-off's timer reads them")
     copying.add_argument("--out", required=True, help="folder of the copies")
     copying.add_argument("files", nargs="+")
+    comparing = steps.add_parser("endpoints", help="compare endpoint slacks under the hand-off SDC and the project's")
+    comparing.add_argument("--case", required=True)
+    comparing.add_argument("--handoff", required=True, help="endpoint slacks under the hand-off SDC")
+    comparing.add_argument("--project", required=True, help="endpoint slacks under the project's constraints")
+    comparing.add_argument("--handoff-extra", help="second listing of the hand-off session")
+    comparing.add_argument("--project-extra", help="second listing of the project's session")
+    comparing.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    comparing.add_argument("--show", type=int, default=10)
+    listing = steps.add_parser("missing", help="list the endpoints that each session still has to time")
+    listing.add_argument("--handoff", required=True)
+    listing.add_argument("--project", required=True)
+    listing.add_argument("--handoff-out", required=True)
+    listing.add_argument("--project-out", required=True)
     args = parser.parse_args()
     try:
-        {"write": write, "edit": edit, "liberty": liberty}[args.step](args)
+        return {"write": write, "edit": edit, "liberty": liberty, "endpoints": endpoints,
+                "missing": missing}[args.step](args) or 0
     except (OSError, ValueError) as error:
         print("sdc: %s" % error, file=sys.stderr)
         return 1
-    return 0
 
 
 if __name__ == "__main__":

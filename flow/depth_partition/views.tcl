@@ -1,27 +1,33 @@
 # Partition abstract and timing views
 
 source flow/depth_partition/setup.tcl
+source flow/handoff/timing_view.tcl
 source $::env(ABSTRACT_SCRIPT)
 
 # Read one corner a session
-# With several corners loaded, every view would get the slow clock-to-output and hide hold misses at the top.
+# With several corners loaded, every view would get the slow clock-to-output and hide hold misses at the top. The
+# sequential cells come from the copies that sign-off's timer reads.
 set corner $::env(VIEW_CORNER)
 foreach file [kit_liberty $corner {L SL} $macros] {
-    read_liberty $file
+    set copy $::env(LIBERTY_COPIES)/[file tail $file]
+    read_liberty [expr {[file exists $copy] ? $copy : $file}]
 }
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+
+# Read the parasitics that are handed off
+# They are extracted as sign-off extracts. The flow's own extraction gives about 6% more capacitance.
+read_spef $build_dir/extracted.spef
 
 # Read the constraints without port drivers
-# write_timing_model would count the clock port's driver into every arc.
+# write_timing_model would count the clock port's driver into every arc. The partition's ports time alike in both
+# modes, so the func constraints serve for one view a corner.
 set port_drivers 0
 set clock_tree_built 1
 read_sdc $sdc_file
 
 file mkdir $build_dir/views
 set corner_name [string tolower $corner]
-write_timing_model -library_name ${design}_$corner_name $build_dir/views/${design}_$corner_name.lib
-puts "flow: wrote $build_dir/views/${design}_$corner_name.lib"
+write_timing_view ${design}_$corner_name $build_dir/views/${design}_$corner_name.lib
 
 # Write the mean clock latency of the registers, from the slow session
 # The top balances its own registers against it. The view's clock-tree paths give only the earliest and latest
