@@ -569,8 +569,10 @@ handoff-sdc: $(foreach folder,rev1/$(PART) rev1/$(TOP) rev2/$(PART) rev2/$(TOP),
 # Time each level's hand-off alone against sign-off's timing check, at SS and FF in both modes
 # A session reads only the level's hand-off netlist, parasitics and SDC, the kit's Liberty and its children's views,
 # and compares the worst setup and hold slack with the figures in the configuration's sign-off report, within 1 ps.
-# TT is left out, because the router's timer is 1.5 ps from sign-off's on one partition path there. HANDOFF_CHECK_DIR
-# names another hand-off folder.
+# The session runs in the router's timer, which reads some paths up to 3 ps from sign-off's, so a case that misses
+# passes on only where signoff/pending lists it; the endpoint check below compares the same worst slacks in sign-off's
+# timer. TT is left out, because the router's timer is 1.5 ps from sign-off's on one partition path there.
+# HANDOFF_CHECK_DIR names another hand-off folder.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_LOGS := $(CHECK_DIR)/handoff_sdc
 
@@ -587,11 +589,14 @@ handoff-sdc-check:
 		for mode in func scan_shift; do for corner in SS FF; do \
 			sdc=$(HANDOFF_CHECK_DIR)/$$revision/$$level/$$level.$$mode.$$(echo $$corner | tr A-Z a-z).sdc; \
 			log=$(HANDOFF_CHECK_LOGS)/$$config.$$mode.$$corner.log; \
-			$(call handoff_sdc_case,$$config,$$level,$$revision,$$mode,$$corner,$$sdc,$$log) || status=1; \
-			grep '^handoff-sdc:' $$log || { tail -5 $$log; status=1; }; \
+			result=pass; \
+			$(call handoff_sdc_case,$$config,$$level,$$revision,$$mode,$$corner,$$sdc,$$log) || result=fail; \
+			grep '^handoff-sdc:' $$log || { tail -5 $$log; result=fail; }; \
+			python3 scripts/pending.py handoff-sdc-check/$$config/$$mode/$$corner $$result || status=1; \
 		done; done; \
 	done; \
-	if [ $$status = 0 ]; then echo "handoff-sdc-check: PASS"; else echo "handoff-sdc-check: FAIL"; exit 1; fi
+	if [ $$status = 0 ]; then echo "handoff-sdc-check: PASS (misses only where listed in signoff/pending)"; \
+	else echo "handoff-sdc-check: FAIL"; exit 1; fi
 
 # Check a copy of the partition's func SS file with one output budget 50 ps longer, which the check must fail
 HANDOFF_SDC_EDIT_PORT ?= fw_twiddle[53]
@@ -607,8 +612,9 @@ handoff-sdc-check-edit:
 	else echo "handoff-sdc-check-edit: FAIL (the check passed an edited budget)"; exit 1; fi
 
 # Time every endpoint under each hand-off SDC and under the project's constraints, in both modes at SS, TT and FF
-# Both sessions read the level's hand-off netlist and SPEF in sign-off's timer. Every endpoint's setup and hold slack
-# must agree within 1 ps, and an endpoint timed in only one session fails.
+# Both sessions read the level's hand-off netlist and SPEF in sign-off's timer, after the sign-off runs. Every
+# endpoint's setup and hold slack must agree within 1 ps, an endpoint timed in only one session fails, and the
+# hand-off session's worst slacks must be the configuration's sign-off run's within 1 ps.
 ENDPOINT_LOGS := $(CHECK_DIR)/handoff_endpoints
 
 # One session: $(call endpoint_session,LEVEL,REVISION,CORNER,SOURCE,OUT), SOURCE being ENDPOINT_SDC=FILE or
@@ -617,9 +623,10 @@ endpoint_session = ENDPOINT_LEVEL=$(1) ENDPOINT_FOLDER=$(HANDOFF_CHECK_DIR)/$(2)
 	ENDPOINT_PARTITION=$(HANDOFF_CHECK_DIR)/$(2)/$(PART) ENDPOINT_CORNER=$(3) ENDPOINT_LIBERTY=$(LIBERTY_COPIES) \
 	$(4) ENDPOINT_OUT=$(5).tsv $(call handoff_timer,scripts/endpoint_slacks.tcl,$(5).log)
 
-# One case: $(call endpoint_case,LEVEL,REVISION,MODE,CORNER,SDC,NAME), in a recipe
+# One case: $(call endpoint_case,LEVEL,REVISION,MODE,CORNER,SDC,NAME[,REPORT]), in a recipe
 # Each session lists the endpoints that its timer holds. An endpoint that one lists with a slack and the other does
-# not list is then timed in a second session of the other.
+# not list is then timed in a second session of the other. Given a sign-off report, the hand-off session's worst
+# setup and hold slack must also be the run's within 1 ps.
 endpoint_case = base=$(ENDPOINT_LOGS)/$(6); \
 	( $(call endpoint_session,$(1),$(2),$(4),ENDPOINT_SDC=$(5),$$base.handoff) ) & \
 	( $(call endpoint_session,$(1),$(2),$(4),ENDPOINT_MODE=$(3),$$base.project) ) & \
@@ -634,7 +641,8 @@ endpoint_case = base=$(ENDPOINT_LOGS)/$(6); \
 	if [ -s $$base.project.pins ]; then ENDPOINT_PINS=$$base.project.pins \
 		$(call endpoint_session,$(1),$(2),$(4),ENDPOINT_MODE=$(3),$$base.project.extra); fi && \
 	python3 scripts/handoff_sdc.py endpoints --case $(6) --handoff $$base.handoff.tsv --project $$base.project.tsv \
-		--handoff-extra $$base.handoff.extra.tsv --project-extra $$base.project.extra.tsv
+		--handoff-extra $$base.handoff.extra.tsv --project-extra $$base.project.extra.tsv \
+		$(if $(7),--report $(7) --mode $(3) --corner $(4))
 
 .PHONY: handoff-sdc-endpoints handoff-sdc-endpoints-edit
 handoff-sdc-endpoints: $(LIBERTY_COPIES)/copied.stamp
@@ -643,7 +651,8 @@ handoff-sdc-endpoints: $(LIBERTY_COPIES)/copied.stamp
 	for revision in rev1 rev2; do for level in $(PART) $(TOP); do \
 		for mode in func scan_shift; do for corner in SS TT FF; do \
 			sdc=$(HANDOFF_CHECK_DIR)/$$revision/$$level/$$level.$$mode.$$(echo $$corner | tr A-Z a-z).sdc; \
-			$(call endpoint_case,$$level,$$revision,$$mode,$$corner,$$sdc,$$level.$$revision.$$mode.$$corner) \
+			config=$$level; test $$revision = rev1 || config=$${level}_rev2; \
+			$(call endpoint_case,$$level,$$revision,$$mode,$$corner,$$sdc,$$level.$$revision.$$mode.$$corner,$(SIGNOFF_OUT)/$$config/report.json) \
 				|| status=1; \
 		done; done; \
 	done; done; \

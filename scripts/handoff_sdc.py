@@ -2,6 +2,7 @@
 """Literal hand-off constraints"""
 
 import argparse
+import json
 import re
 import sys
 
@@ -256,6 +257,23 @@ def endpoints(args):
         print("handoff-sdc: %s: %s" % (args.case, line))
     if len(misses) > args.show:
         print("handoff-sdc: %s: %d more misses" % (args.case, len(misses) - args.show))
+    # Compare the worst slacks with sign-off's own run
+    if args.report:
+        with open(args.report) as handle:
+            figures = json.load(handle)["figures"]
+        for index, side in enumerate(("setup", "hold")):
+            key = "%s_slack_%s_%s_ns" % (side, args.mode, args.corner)
+            if key not in figures:
+                raise ValueError("%s has no %s" % (args.report, key))
+            signoff = figures[key] * 1000.0
+            slacks = [slacks[index] for slacks in handoff.values() if slacks[index] is not None]
+            if not slacks:
+                raise ValueError("the hand-off session times no %s path" % side)
+            difference = min(slacks) - signoff
+            print("handoff-sdc: %s: worst %s %.3f ps, sign-off %.3f ps, %+.3f" % (args.case, side, min(slacks),
+                                                                                 signoff, difference))
+            if abs(difference) > args.tolerance:
+                misses.append("worst %s %+.3f ps from sign-off's" % (side, difference))
     result = "FAIL" if misses or not compared else "pass"
     print("handoff-sdc: %s: %d endpoint slacks compared, largest setup difference %+.3f ps at %s, largest hold "
           "difference %+.3f ps at %s, %d misses: %s"
@@ -291,6 +309,9 @@ def main():
     comparing.add_argument("--project", required=True, help="endpoint slacks under the project's constraints")
     comparing.add_argument("--handoff-extra", help="second listing of the hand-off session")
     comparing.add_argument("--project-extra", help="second listing of the project's session")
+    comparing.add_argument("--report", help="sign-off report whose worst slacks the hand-off session must give")
+    comparing.add_argument("--mode", choices=("func", "scan_shift"))
+    comparing.add_argument("--corner", choices=CORNERS)
     comparing.add_argument("--tolerance", type=float, default=1.0, help="ps")
     comparing.add_argument("--show", type=int, default=10)
     listing = steps.add_parser("missing", help="list the endpoints that each session still has to time")
