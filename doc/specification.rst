@@ -361,8 +361,10 @@ drives a buffer in each of the two channels that hold the pins, and each of
 these drives the two partitions facing it. The top's register tree hangs the
 trunks from its root and is balanced against the partitions' insertion
 delay as their timing views give it. The partition's slow view session also
-writes the mean clock latency of its registers (185.6 ps with 25 ps of slew
-at the pin), which the top's clock reports use.
+writes the mean clock latency of its registers (189.1 ps with 25 ps of slew
+at the pin, on the parasitics that sign-off extracts), which the top's clock
+reports use. Each level's clock root buffer, like the first buffer of each
+input, sits at its pin.
 
 Power
 -----

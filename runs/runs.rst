@@ -274,3 +274,25 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 66.1 / 551.7 / 66.2 / 552.1 mW, longest chain 988
+   * - timing views (both levels)
+     - both levels laid out again with each input's buffer and each clock's
+       root buffer at its pin, views from the hand-off SPEF; model check
+       passed in the working build (run record *Timing views checked port
+       by port*)
+     - +16.6 / +61.9 (flow)
+     - 0
+     - +13.4 / +14.5 (flow)
+     - 0
+     - 0
+     - 530.9 x 331.8 um
+   * - release 1.3, all four configurations
+     - release run of ``9c9e932``: ``SIGNOFF PASS`` at both levels of both
+       revisions, own checks passed; hand-off, endpoint and model checks of
+       ``a71a9a1`` on its build passed, five listed misses of the
+       router's-timer check; top's DRC passed in a second draw
+     - +24.0 / +70.8 / +11.7 / +70.7
+     - 0
+     - +12.8 / +13.5 / +12.8 / +13.5
+     - 0
+     - 0
+     - 65.8 / 549.3 / 65.8 / 549.7 mW, longest chain 988
