@@ -6,10 +6,11 @@ cells = 72000
 [limits]
 ir_drop_pct = 0.8
 
+# Release 1.4: 1.5 GHz speed grade (1.35 GHz in releases 1.0 to 1.3)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.7407
+period_ns = 0.6666
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
@@ -22,8 +23,9 @@ uncertainty_ns = [0.008, 0.022]
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Release 1.4: the specification's 2.5 and 1.2 mW at 1.35 GHz, scaled to 1.5 GHz
 [power]
-macro_mw = { fakeregfile_128x64 = 2.5, fakeram7_256x32 = 1.2 }
+macro_mw = { fakeregfile_128x64 = 2.78, fakeram7_256x32 = 1.34 }
 
 # Outline fixed at RTL freeze: 62% starting utilization, 183.7 x 73.7 um
 [[goal]]

@@ -6,10 +6,11 @@ cells = 64000
 [limits]
 ir_drop_pct = 2.2
 
+# Release 1.4: 1.5 GHz speed grade (1.35 GHz in releases 1.0 to 1.3)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.7407
+period_ns = 0.6666
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
