@@ -1,7 +1,7 @@
 # Depth partition constraints
 
 # Select the mode
-set partition_period [dict get {func 740.7 scan_shift 10000.0} $sdc_mode]
+set partition_period [dict get {func 666.6 scan_shift 10000.0} $sdc_mode]
 set shift_enable [expr {$sdc_mode eq "scan_shift" ? 1 : 0}]
 
 # Define the core clock

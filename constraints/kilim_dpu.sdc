@@ -1,7 +1,7 @@
 # Kilim-DPU top constraints
 
 # Select the mode
-set core_period [dict get {func 740.7 scan_shift 10000.0} $sdc_mode]
+set core_period [dict get {func 666.6 scan_shift 10000.0} $sdc_mode]
 set register_period 10000.0
 set test_value [expr {$sdc_mode eq "scan_shift" ? 1 : 0}]
 

@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
     }
   ],
   "reset": {

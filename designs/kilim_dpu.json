@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
     },
     {
       "port": "reg_clk",

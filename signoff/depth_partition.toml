@@ -34,8 +34,8 @@ model = ["models/fakeram7_256x32.sv"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.3333]
-output_ns = [0.0, 0.4074]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3666]
 
 [[timing.port]]
 name = ["*"]

@@ -75,10 +75,10 @@ for plusargs in "${runs[@]}"; do
   start=$(date +%s.%N)
   if [[ $four_state == 0 ]]; then
     # shellcheck disable=SC2086
-    "$build/verilator/Vkilim_dpu_tb" $plusargs +period_ns=0.7407 > "$log" 2>&1 || true
+    "$build/verilator/Vkilim_dpu_tb" $plusargs +period_ns=0.6666 > "$log" 2>&1 || true
   else
     # shellcheck disable=SC2086
-    tools/four_state_sim.sh "$files" kilim_dpu_tb $plusargs +period_ns=0.7407 > "$log" 2>&1 || true
+    tools/four_state_sim.sh "$files" kilim_dpu_tb $plusargs +period_ns=0.6666 > "$log" 2>&1 || true
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
