@@ -17,7 +17,7 @@ layout = BUILD_DIR=$(2) $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(3) 2>&1 || { tail -2
 
 # Bound the clock tree's skew
 # The tree builder spends skew on timing unless told otherwise. The partition's port registers must arrive within
-# 37 ps (5% of the period) of their mean, and the flow's clock stage passes this on to clock_tree_synthesis.
+# 33 ps (5% of the period) of their mean, and the flow's clock stage passes this on to clock_tree_synthesis.
 export CTS_ARGS := -max_skew 30
 
 # Abstract writer settings, sourced by the views stages
