@@ -8,12 +8,16 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 STAMP := python3 scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-# Slow corner for synthesis, LVT only
+# Slow corner for synthesis, LVT and SLVT
 SYNTH_LIBERTY := $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
 	$(KIT_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
 	$(KIT_LIB)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
 	$(KIT_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-	$(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+	$(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 
 .PHONY: FORCE
 FORCE:
