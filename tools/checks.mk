@@ -9,6 +9,10 @@ check_layout = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(2
 check_equiv = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_RTL="$(4)" EQUIV_LIBS="$(5)" EQUIV_CLOCKS="$(6)" CHECK_THREADS=$(CHECK_THREADS) \
 	tools/equiv.sh $(1) $(2) $(3)
 
+# Settings that the hand-off SDC check's session sources after linking
+# The router's timer adds delay to an arc whose cell takes one net on two inputs, and sign-off's timer does not.
+CHECK_TIMER_SETTINGS := tools/check_timer.tcl
+
 # Four-state simulation of a check bench: $(CHECK_SIM) FILE_LIST TOP
 CHECK_SIM := tools/check_sim.sh
 
