@@ -570,12 +570,12 @@ handoff-sdc: $(foreach folder,rev1/$(PART) rev1/$(TOP) rev2/$(PART) rev2/$(TOP),
 	$(foreach corner,ss tt ff,$(HANDOFF_SDC_DIR)/$(folder)/$(notdir $(folder)).$(mode).$(corner).sdc)))
 	@echo "handoff-sdc: $(HANDOFF_SDC_DIR)"
 
-# Time each level's hand-off alone against sign-off's timing check, at SS and FF in both modes
+# Time each level's hand-off alone against sign-off's timing check, at SS, TT and FF in both modes
 # A session reads only the level's hand-off netlist, parasitics and SDC, the kit's Liberty and its children's views,
 # and compares the worst setup and hold slack with the figures in the configuration's sign-off report, within 1 ps.
-# The session runs in the router's timer, which reads some paths up to 3 ps from sign-off's, so a case that misses
-# passes on only where signoff/pending lists it; the endpoint check below compares the same worst slacks in sign-off's
-# timer. TT is left out, because the router's timer is 1.5 ps from sign-off's on one partition path there.
+# The session runs in the router's timer with the settings that make it time a cell's arcs as sign-off's timer does
+# (run record *Hand-off SDC check: the router's timer against sign-off's*). A case that misses passes on only where
+# signoff/pending lists it.
 # HANDOFF_CHECK_DIR names another hand-off folder.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_LOGS := $(CHECK_DIR)/handoff_sdc
@@ -583,14 +583,15 @@ HANDOFF_CHECK_LOGS := $(CHECK_DIR)/handoff_sdc
 # One case: $(call handoff_sdc_case,CONFIG,LEVEL,REVISION,MODE,CORNER,SDC,LOG), in a recipe
 handoff_sdc_case = CHECK_CONFIG=$(1) CHECK_LEVEL=$(2) CHECK_MODE=$(4) CHECK_CORNER=$(5) CHECK_SDC=$(6) \
 	CHECK_FOLDER=$(HANDOFF_CHECK_DIR)/$(3)/$(2) CHECK_PARTITION=$(HANDOFF_CHECK_DIR)/$(3)/$(PART) \
-	CHECK_REPORT=$(SIGNOFF_OUT)/$(1)/report.json $(call check_layout,scripts/handoff_sdc_check.tcl,$(7))
+	CHECK_REPORT=$(SIGNOFF_OUT)/$(1)/report.json CHECK_TIMER_SETTINGS=$(CHECK_TIMER_SETTINGS) \
+	$(call check_layout,scripts/handoff_sdc_check.tcl,$(7))
 
 handoff-sdc-check:
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
 	@status=0; \
 	for config in $(PART) $(TOP) $(PART)_rev2 $(TOP)_rev2; do \
 		level=$${config%_rev2}; revision=rev1; test $$level = $$config || revision=rev2; \
-		for mode in func scan_shift; do for corner in SS FF; do \
+		for mode in func scan_shift; do for corner in SS TT FF; do \
 			sdc=$(HANDOFF_CHECK_DIR)/$$revision/$$level/$$level.$$mode.$$(echo $$corner | tr A-Z a-z).sdc; \
 			log=$(HANDOFF_CHECK_LOGS)/$$config.$$mode.$$corner.log; \
 			result=pass; \

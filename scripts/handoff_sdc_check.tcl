@@ -36,6 +36,9 @@ if {$level eq "kilim_dpu"} {
 # Read the hand-off netlist, parasitics and constraints alone
 read_verilog $folder/$level.v
 link_design $level
+
+# Time each arc as sign-off's timer does
+source $::env(CHECK_TIMER_SETTINGS)
 read_spef $folder/$level.spef
 read_sdc $sdc
 
