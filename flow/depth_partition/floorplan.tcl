@@ -80,7 +80,7 @@ set halo_x 1.5
 set halo_y 1.08
 set tap_area 0.0
 # The outline is fixed at RTL freeze: the top's floorplan and the die-area goal rest on it. The width that the
-# utilization gives at freeze is kept, and the stage fails if the netlist's utilization in it is more than a point off.
+# utilization gives at freeze is kept, and the stage fails if the netlist's utilization in it is more than half a point off.
 set frozen_core_width 182.574
 for {set pass 0} {$pass < 3} {incr pass} {
     set core_width [snap [expr {($std_area + $macro_area + $tap_area) / ($utilization * $core_height)}] $kit_site_width]
@@ -118,6 +118,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set north_y [expr {floor(($core_y + $core_height - $macro_height) / 0.048) * 0.048}]
     set south_y [snap $core_y 0.048]
     set x [snap [expr {$core_x + [lindex $widths 0]}] $kit_site_width]
+
+    # Keep the macro positions of the frozen outline
+    # The column widths were drawn from the registers' areas at freeze. Registers added since then (the memories'
+    # enable registers and the background word) would move the macros off the positions on which the supply vias at
+    # their pin edges are cleared, so the frozen widths stand and the drawn ones are only reported.
+    set frozen_widths {20.790 19.622 19.622 19.622 19.622}
+    puts "flow: columns drawn from the register areas [join [lmap width [lrange $widths 0 4] { format %.3f $width }] { }] um, frozen $frozen_widths um"
+    set widths [concat $frozen_widths [lrange $widths 5 end]]
+    set x [snap [expr {$core_x + [lindex $widths 0]}] $kit_site_width]
     set background_height [microns [[$background_macro getMaster] getHeight]]
     set background_y [snap [expr {$core_y + ($core_height - $background_height) / 2}] $kit_row_height]
     place_macro -macro_name [$background_macro getName] -location [list $x $background_y] -orientation R0
@@ -151,7 +160,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     set used [expr {($std_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
     puts "flow: core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.1f [expr {100 * $used}]]%"
-    if {abs($used - $utilization) > 0.01} {
+    if {abs($used - $utilization) > 0.005} {
         error "floorplan: the frozen outline gives a utilization of [format %.1f [expr {100 * $used}]]%, not near [expr {100 * $utilization}]%"
     }
     break
