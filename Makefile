@@ -225,6 +225,31 @@ bench:
 	tests/run_bench.sh
 	tests/run_bench.sh --rev 2
 
+# Show the twiddle fill check failing on each bound one cycle below the workload's largest figure
+# The workload runs once with the interface's bounds, and again with each bound at its largest figure less one.
+FILL_EDIT_DIR := build/bench/fill_edit
+.PHONY: bench-fill-edit
+bench-fill-edit:
+	@mkdir -p $(FILL_EDIT_DIR)
+	@BENCH_BUILD=$(FILL_EDIT_DIR)/base tests/run_bench.sh '+test=workload' > $(FILL_EDIT_DIR)/base.log 2>&1 \
+		|| { tail -5 $(FILL_EDIT_DIR)/base.log; echo "bench-fill-edit: FAIL (the workload fails with the interface's bounds)"; exit 1; }
+	@log=$(FILL_EDIT_DIR)/base/test=workload.log; \
+	fill=$$(sed -n 's/^- twiddle fills: fill_cycles_max \([0-9]*\) .*/\1/p' $$log); \
+	ready=$$(sed -n 's/^- readiness: ready_cycles_max \([0-9]*\) .*/\1/p' $$log); \
+	test -n "$$fill" -a -n "$$ready" || { echo "bench-fill-edit: FAIL (no fill or ready figure in $$log)"; exit 1; }; \
+	echo "bench-fill-edit: workload fill_cycles_max $$fill, ready_cycles_max $$ready"; \
+	status=0; \
+	for define in KILIM_FILL_BOUND=$$((fill - 1)) KILIM_READY_BOUND=$$((ready - 1)); do \
+		name=$${define%%=*}; \
+		BENCH_BUILD=$(FILL_EDIT_DIR)/$$name BENCH_DEFINES=+define+$$define tests/run_bench.sh '+test=workload' \
+			> $(FILL_EDIT_DIR)/$$name.log 2>&1; \
+		if grep -q 'BENCH FAIL.*twiddle fill check' $(FILL_EDIT_DIR)/$$name/test=workload.log; then \
+			echo "bench-fill-edit: $$define fails, as it must"; \
+		else echo "bench-fill-edit: $$define passes"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-fill-edit: PASS (both bounds one cycle too small fail)"; \
+	else echo "bench-fill-edit: FAIL"; exit 1; fi
+
 # Lock, design and bench checks of the sign-off command at both levels
 # The top's design holds the partition's RTL too, so its mutants and coverage count every module. The top's
 # configuration includes the supply points that its power grid stage writes, so that stage runs first.
@@ -396,7 +421,7 @@ boundary-cuts: $(TOP_DIR)/final.gds
 	@mkdir -p $(CHECK_DIR)
 	@$(call boundary_cuts,$(TOP_DIR)/final.gds,boundary-cuts)
 
-own-checks: bench equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets boundary-cuts
+own-checks: bench bench-fill-edit equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets boundary-cuts
 
 # Revision 2
 include eco/rules.mk

@@ -134,6 +134,74 @@ with ten times the partition's power (15.6% and 15.9%), and on a feed
 point file with an unread line. ``make targets-ir`` adds the partition's
 own drop from its sign-off run.
 
+Twiddle fill and readiness bounds
+---------------------------------
+
+The interface gives two bounds that no bench check measured before
+(*Kilim-DPU interface*, sections Legal order and Apply). A frame group's
+table fill must be done within 1,024 ``clk`` cycles, and the core must turn
+ready at most 2,048 cycles after it loads a configuration.
+``tests/checks/twiddle_fill_check.sv`` is bound into ``kilim_dpu`` in the
+two-state build of ``tests/run_bench.sh``. It counts cycles from the twiddle
+engine's ``fill_start`` to its ``fill_done``, and from the engine's ``load``
+to the core's ready flag at the register block (``core_ready``, which
+``STATUS`` bit ``READY`` shows). It reads no state inside the engine, so a
+change to the engine's pipeline needs no change to the check.
+
+A run fails at the edge where a wait passes its bound, also when a load or a
+core reset later cuts the wait short, and when a fill is requested while
+another runs. The largest figures are printed at the end of every run as note
+lines, which the run script does not take for the verdict. A run that sees no
+fill prints ``none seen in this run`` instead of a zero, and the bench's
+figure is the largest over the runs that saw one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Runs with fills
+     - Fill, largest
+     - Runs with loads
+     - Ready after load, largest
+   * - 1
+     - 8 of 10
+     - 662 cycles
+     - 10 of 10
+     - 1,354 cycles
+   * - 2
+     - 8 of 10
+     - 662 cycles
+     - 10 of 10
+     - 1,354 cycles
+
+The ``handshake`` run and ``random`` with seed 2 see no fill. The bounds
+are parameters that follow the macros ``KILIM_FILL_BOUND`` and
+``KILIM_READY_BOUND``, so a build with ``+define+KILIM_FILL_BOUND=661`` or
+``+define+KILIM_READY_BOUND=1353`` shows the check failing. In both
+revisions the ``workload`` run then failed::
+
+  BENCH FAIL at clk cycle 4857: twiddle fill check: fill from cycle 4195 not done within 661 cycles
+  BENCH FAIL at clk cycle 2010: twiddle fill check: load at cycle 656 not ready within 1353 cycles
+
+With the bounds at 662 and 1,354 it passed. A copy of the engine that
+ignores fill requests failed 1,024 cycles after the first request, and a
+copy of the stream input that requests a fill on every burst failed with
+fills requested while another ran. These figures come from the release-1.3
+RTL at commit ``ec12498``, before the engine gained its register stages.
+
+``make bench-fill-edit``, one of the own checks, repeats the failing case
+from the workload's own figures: it runs the workload with the interface's
+bounds, reads the largest fill and ready figures, and builds the bench
+again with each bound one cycle below its figure, which must fail.
+
+The fill's real margin is three cycles smaller than the bound suggests, by
+a reading of the stream input's RTL that was not confirmed in simulation.
+``fill_start`` is registered one cycle after the burst that swaps the
+tables, and the flag that marks the next table filled is set one cycle
+after ``fill_done``, so at the legal minimum spacing of 1,024 cycles a fill
+measured this way must end within 1,021 cycles. The check keeps the
+interface's 1,024.
+
 Earlier run
 -----------
 

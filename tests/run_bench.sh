@@ -24,10 +24,10 @@ done
 
 # Take the file list and the runs from the design description
 design=designs/kilim_dpu.json
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 if [[ $revision != 1 ]]; then
   design=designs/kilim_dpu_rev$revision.json
-  build=build/bench/rev$revision
+  build=${BENCH_BUILD:-build/bench}/rev$revision
   [[ -f $design ]] || { echo "no design description $design for revision $revision"; exit 1; }
 
   # Patch the copy of the RTL that the later revision names
@@ -49,13 +49,15 @@ elif [[ $revision != 1 ]]; then
   runs=("${runs[@]/%/ +rev=$revision}")
 fi
 
-# Build the two-state bench with the checks inside the lanes and tables, and the memory clock check
+# Build the two-state bench with the checks inside the lanes and tables, the memory clock check and the twiddle
+# fill check
 # Sign-off builds the bench without them, because its netlist runs have no such hierarchy.
 if [[ $four_state == 0 ]]; then
-  echo "building the testbench with Verilator, the internal checks and the memory clock check"
+  echo "building the testbench with Verilator, the internal checks, the memory clock check and the twiddle fill check"
   verilator --binary --timing -j 4 --top-module kilim_dpu_tb -Mdir "$build/verilator" -o Vkilim_dpu_tb \
-    +define+KILIM_INTERNAL_CHECKS \
+    +define+KILIM_INTERNAL_CHECKS ${BENCH_DEFINES:-} \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -f "$files" tests/checks/memory_clock_check.sv \
+    tests/checks/twiddle_fill_check.sv \
     > "$build/verilator.log" 2>&1 \
     || { tail -20 "$build/verilator.log"; echo "build failed"; exit 1; }
 else
