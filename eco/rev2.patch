@@ -44,7 +44,7 @@ Revision 2: saturated samples
    input  logic [SAMPLE_BITS+3:0]      in_x,
    input  logic [2*TWIDDLE_BITS-1:0]   in_twiddle,
  
-@@ -114,14 +111,14 @@
+@@ -115,14 +112,14 @@
      .gated_clk (pipe_clk)
    );
  

@@ -79,7 +79,8 @@ module depth_lane
   logic [LOCAL_PIXEL_BITS-1:0] written_pixel;
   logic                        written_emit;
 
-  logic                        read_enable;
+  logic                        read_request;
+  logic                        write_request;
   logic [WORD_BITS-1:0]        read_data [4];
   logic                        finish;
   logic [WORD_BITS-1:0]        store_word [2];
@@ -238,17 +239,22 @@ module depth_lane
     assign store_word[bin] = {WORD_BITS{!sum_emit}} & {sum[2*bin+1], sum[2*bin]};
   end
 
-  // Bin memories, bin b of pixel p in memory 2b + p[7]
-  assign read_enable = copy_valid && (copy_pos == 2'd0) && !copy_start;
+  // Request the bin memories' accesses a cycle ahead
+  // The read of a first frame is requested from the lane's input and the write-back from the round stage. The
+  // memories register the requests, with the same reset as the valid bits.
+  assign read_request  = in_valid && (in_pos == 2'd0) && !in_start;
+  assign write_request = round_valid && (round_pos == 2'd3) && !round_drop;
 
+  // Bin memories, bin b of pixel p in memory 2b + p[7]
   for (genvar memory = 0; memory < 4; memory++) begin : g_memory
     bin_ram u_bin_ram (
       .clk           (clk),
+      .rst           (rst),
       .scan_en       (scan_en),
-      .read_enable   (read_enable && (copy_pixel[LOCAL_PIXEL_BITS-1] == memory[0])),
+      .read_request  (read_request && (in_pixel[LOCAL_PIXEL_BITS-1] == memory[0])),
       .read_address  (copy_pixel[LOCAL_PIXEL_BITS-2:0]),
       .read_data     (read_data[memory]),
-      .write_enable  (finish && (sum_pixel[LOCAL_PIXEL_BITS-1] == memory[0])),
+      .write_request (write_request && (round_pixel[LOCAL_PIXEL_BITS-1] == memory[0])),
       .write_address (sum_pixel[LOCAL_PIXEL_BITS-2:0]),
       .write_data    (store_word[memory/2])
     );
