@@ -49,3 +49,4 @@ report_stage 8_cts
 report_hold 8_cts
 report_clock_tree 8_cts
 report_memory_clocks 8_cts
+report_register_branches 8_cts

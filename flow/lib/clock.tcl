@@ -83,3 +83,49 @@ proc report_memory_clocks {name} {
     puts [format "flow: memory clock pins %+.1f to %+.1f ps from the register mean (%.1f ps), %d without a gate" \
         $low $high $mean $ungated]
 }
+
+# Report each clock branch's register arrivals
+# A branch is the clock gate that a register's clock comes through, or the clock port, with the number of buffers
+# between them. The branches with the earliest and latest means set the spread that the top's trunks can't balance.
+proc report_register_branches {name} {
+    set report $::build_dir/reports/$name.rpt
+    set branches [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            continue
+        }
+        set source port
+        set buffers 0
+        set input $pin
+        while {$buffers < 16} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+            if {$driver eq ""} {
+                break
+            }
+            set driver_cell [get_cells -of_objects $driver]
+            if {[string match ICG* [get_property $driver_cell ref_name]]} {
+                set source [get_property $driver_cell full_name]
+                break
+            }
+            set input [lindex [get_pins -of_objects $driver_cell -filter "direction == input"] 0]
+            incr buffers
+        }
+        dict lappend branches "$source $buffers" [get_property $pin arrival_max_rise]
+    }
+    set rows {}
+    dict for {branch arrivals} $branches {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend rows [list $mean $branch [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    set channel [open $report a]
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row mean branch count low high
+        puts $channel [format "branch %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $branch $count $low $high $mean]
+    }
+    close $channel
+    set first [lindex [lsort -real -index 0 $rows] 0]
+    set last [lindex [lsort -real -index 0 $rows] end]
+    puts [format "flow: register branches from %s (mean %.1f ps) to %s (mean %.1f ps)" \
+        [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0]]
+}
