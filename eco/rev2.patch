@@ -2,7 +2,7 @@ Revision 2: saturated samples
 
 --- a/rtl/partition/background_unit.sv
 +++ b/rtl/partition/background_unit.sv
-@@ -17,10 +17,7 @@
+@@ -22,10 +22,7 @@
    input  logic [1:0]                  burst_pos,
    input  logic [LOCAL_PIXEL_BITS-1:0] burst_pixel,
    input  logic                        burst_drop,
@@ -13,7 +13,7 @@ Revision 2: saturated samples
  
    output logic [SAMPLE_BITS+3:0]      sample_x
  );
-@@ -137,7 +134,7 @@
+@@ -166,7 +163,7 @@
    assign updated   = average + ~shifted + {sample_step, {STEP_LOW{1'b0}}} +
                       {{(AVG_BITS-1){1'b0}}, !remainder};
  
@@ -22,15 +22,15 @@ Revision 2: saturated samples
    clock_gate u_update_gate (
      .clk       (clk),
      .enable    (burst_valid),
-@@ -146,7 +143,7 @@
+@@ -175,7 +172,7 @@
    );
  
    always_ff @(posedge update_clk) begin
 -    update       <= updated;
 +    update       <= burst_sat ? average : updated;
      update_pixel <= burst_pixel;
-     if (!base_select) base_high <= average[AVG_BITS-1:17];
    end
+ 
 --- a/rtl/partition/depth_lane.sv
 +++ b/rtl/partition/depth_lane.sv
 @@ -12,10 +12,7 @@

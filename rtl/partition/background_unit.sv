@@ -5,6 +5,11 @@ module background_unit
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
+  input  logic                        side,
+
+  input  logic                        next_valid,
+  input  logic [1:0]                  next_pos,
+  input  logic [PIXEL_BITS-1:0]       next_pixel,
 
   input  logic                        entry_take,
   input  logic [1:0]                  entry_pos,
@@ -29,7 +34,9 @@ module background_unit
   localparam int MASK_BITS = (1 << BG_SHIFT_BITS) - 1;
   localparam int STEP_LOW = 20 - MASK_BITS;
 
-  logic                        read_average;
+  logic                        read_now;
+  logic                        read_taken;
+  logic                        base_load;
   logic                        write_back;
   logic                        clearing;
   logic                        finish;
@@ -42,6 +49,9 @@ module background_unit
   logic [AVG_BITS-1:0]         ram_write_data;
   logic [AVG_BITS-1:0]         ram_read_data;
 
+  logic                        word_clk;
+  logic [AVG_BITS-1:0]         ram_word;
+
   logic                        stage_clk;
   logic                        update_clk;
   logic [SAMPLE_BITS-1:0]      burst_sample;
@@ -53,7 +63,6 @@ module background_unit
 
   logic [AVG_BITS-1:0]         update;
   logic [LOCAL_PIXEL_BITS-1:0] update_pixel;
-  logic [HIGH_BITS-1:0]        base_high;
 
   logic [AVG_BITS-1:0]         average;
   logic [HIGH_BITS-1:0]        average_high;
@@ -62,24 +71,26 @@ module background_unit
   logic [AVG_BITS-1:0]         updated;
 
   // Share the port: read, then write-back, then clear
-  assign read_average = entry_take && (entry_pos == 2'd0);
-  assign write_back   = pending && !read_average;
-  assign clearing     = entry_clear && !read_average && !write_back;
-  assign ram_enable   = read_average || write_back || clearing;
+  // The read is decided from the ports and the write-back buffer, because with no gap between two bursts the
+  // entry register still holds the previous burst in the read cycle.
+  assign read_now   = next_valid && (next_pos == 2'd0) && (next_pixel[0] == side);
+  assign write_back = pending && !read_now;
+  assign clearing   = entry_clear && !read_now && !pending;
+  assign ram_enable = read_now || pending || entry_clear;
 
   always_comb begin
-    if (read_average) ram_address = entry_pixel;
-    else if (write_back) ram_address = update_pixel;
+    if (read_now) ram_address = next_pixel[PIXEL_BITS-1:1];
+    else if (pending) ram_address = update_pixel;
     else ram_address = clear_address;
   end
 
-  assign ram_write_data = {AVG_BITS{write_back}} & update;
+  assign ram_write_data = {AVG_BITS{pending}} & update;
 
   background_ram u_background_ram (
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (ram_enable),
-    .write_enable (!read_average),
+    .write_enable (!read_now),
     .address      (ram_address),
     .write_data   (ram_write_data),
     .read_data    (ram_read_data)
@@ -103,8 +114,26 @@ module background_unit
   end
 
   // Take the average from the update register while its write-back is still pending
+  // A write-back that the read defers is still pending in the entry cycle, which covers the early read too.
   assign hit_next = (pending && (update_pixel == entry_pixel)) ||
                     (finish && (burst_pixel == entry_pixel));
+
+  // Word register
+  // It takes the read word in the entry cycle. When the burst starts from the update register instead, it takes
+  // that average in the burst's first stage cycle, so that it always holds the base that the later frames subtract.
+  assign read_taken = entry_take && (entry_pos == 2'd0);
+  assign base_load  = burst_valid && !base_select && !ram_select;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (read_taken || base_load),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    ram_word <= read_taken ? ram_read_data : update;
+  end
 
   // Burst stage
   clock_gate u_stage_gate (
@@ -124,8 +153,8 @@ module background_unit
   end
 
   // Select the average
-  assign average      = ram_select ? ram_read_data : update;
-  assign average_high = base_select ? base_high : average[AVG_BITS-1:17];
+  assign average      = ram_select ? ram_word : update;
+  assign average_high = base_select ? ram_word[AVG_BITS-1:17] : average[AVG_BITS-1:17];
 
   // Correct the sample
   assign sample_x = {1'b0, burst_sample, 3'b000} - {1'b0, average_high};
@@ -148,7 +177,6 @@ module background_unit
   always_ff @(posedge update_clk) begin
     update       <= updated;
     update_pixel <= burst_pixel;
-    if (!base_select) base_high <= average[AVG_BITS-1:17];
   end
 
 endmodule
