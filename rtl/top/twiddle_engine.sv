@@ -103,12 +103,25 @@ module twiddle_engine
   // least significant digit up, and shifts the finished digit out. After s
   // steps {acc, low} holds the product scaled by 2^(36-4s). The digit product
   // is registered before the add to meet the core clock.
+  // A multiply is issued one cycle before it starts, with its operands staged
+  // in registers. The start then has the time to form 3a, so that a digit
+  // product is two selected multiples of a and one add.
+  logic mul_issue;
   logic mul_start;
   operand_a_t mul_a_select;
   operand_b_t mul_b_select;
   logic [3:0] mul_steps;
+  logic signed [32:0] staged_a;
+  logic [35:0] staged_b;
+  logic [3:0] staged_steps;
   logic signed [32:0] mul_a;
+  logic signed [34:0] mul_a_triple;
+  logic [34:0] low_multiple;
+  logic [34:0] high_multiple;
+  logic [35:0] next_b;
   logic [35:0] mul_b;
+  logic [2:0] low_select;
+  logic [2:0] high_select;
   logic signed [33:0] mul_acc;
   logic [35:0] mul_low;
   logic [3:0] mul_count;
@@ -119,16 +132,23 @@ module twiddle_engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic [69:0] product;
   logic [16:0] product_rounded;
+  logic [16:0] product_less_one;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] product_word;
   logic signed [32:0] a_operand;
   logic [35:0] b_operand;
 
-  assign mul_done = mul_count == 4'd0 && !mul_partial_valid;
+  // An issued multiply must not read as done before it starts, or the next
+  // state would issue again with its count still zero.
+  assign mul_done = mul_count == 4'd0 && !mul_partial_valid && !mul_start;
   assign mul_sum = 38'(mul_acc) + mul_partial;
   assign product = {mul_acc, mul_low};
   assign product_word = product[55:24];
   assign product_rounded = product[50:34] + 17'd1;
+
+  // The negated rounded product equals the complement of the product less
+  // one, which takes one carry chain instead of two.
+  assign product_less_one = product[50:34] - 17'd1;
 
   // Sine unit
   logic sine_start;
@@ -146,7 +166,7 @@ module twiddle_engine
   logic sine_ready;
   logic signed [15:0] sine_value;
 
-  // The cube starts in the cycle that the square is stored, so it takes the
+  // The cube is issued in the cycle that the square is stored, so it takes the
   // square straight from the product.
   always_comb begin
     a_operand = '0;
@@ -177,7 +197,7 @@ module twiddle_engine
 
   // Sequence the multiplies and lookups
   always_comb begin
-    mul_start = 1'b0;
+    mul_issue = 1'b0;
     mul_a_select = A_FRAME;
     mul_b_select = B_FRAME;
     mul_steps = 4'd3;
@@ -186,34 +206,34 @@ module twiddle_engine
     sine_angle = theta;
     case (state)
       FRAME: begin
-        mul_start = 1'b1;
+        mul_issue = 1'b1;
       end
       SQUARE: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_SQUARE;
       end
       CUBE: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_C1;
       end
       LINEAR: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_C2;
         mul_b_select = B_SQUARE;
         mul_steps = 4'd6;
       end
       QUADRATIC: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_C3;
         mul_b_select = B_CUBE;
         mul_steps = 4'd9;
       end
       CUBIC: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_STEP;
       end
       WINDOW_ANGLE: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_PHASE;
         mul_b_select = B_BIN_FIRST;
         sine_start = mul_done;
@@ -223,7 +243,7 @@ module twiddle_engine
         sine_start = 1'b1;
       end
       COSINE: begin
-        mul_start = sine_ready;
+        mul_issue = sine_ready;
         mul_a_select = A_SINE;
         mul_b_select = B_WINDOW;
         mul_steps = 4'd4;
@@ -231,7 +251,7 @@ module twiddle_engine
         sine_cosine = 1'b0;
       end
       REAL: begin
-        mul_start = mul_done;
+        mul_issue = mul_done;
         mul_a_select = A_SINE;
         mul_b_select = B_WINDOW;
         mul_steps = 4'd4;
@@ -241,13 +261,29 @@ module twiddle_engine
     endcase
   end
 
+  // Stage the operands of an issued multiply
+  always_ff @(posedge clk) begin
+    staged_a <= a_operand;
+    staged_b <= b_operand;
+    staged_steps <= mul_steps;
+  end
+
+  // Start a cycle after the issue
+  always_ff @(posedge clk) begin
+    if (reset || load) begin
+      mul_start <= 1'b0;
+    end else begin
+      mul_start <= mul_issue;
+    end
+  end
+
   // Step the multiplier
   always_ff @(posedge clk) begin
     if (reset || load) begin
       mul_count <= 4'd0;
       mul_partial_valid <= 1'b0;
     end else if (mul_start) begin
-      mul_count <= mul_steps;
+      mul_count <= staged_steps;
       mul_partial_valid <= 1'b0;
     end else begin
       mul_partial_valid <= mul_count != 4'd0;
@@ -257,14 +293,41 @@ module twiddle_engine
     end
   end
 
+  // Shift b a digit a step
+  always_comb begin
+    next_b = mul_b;
+    if (mul_start) begin
+      next_b = staged_b;
+    end else if (mul_count != 4'd0) begin
+      next_b = mul_b >> 4;
+    end
+  end
+
+  // Load a and 3a at the start. Each half of the next digit is decoded into a
+  // one-hot choice of a, 2a or 3a and registered beside b, so that the digit
+  // product starts from flip-flops instead of a decode of b.
   always_ff @(posedge clk) begin
     if (mul_start) begin
-      mul_a <= a_operand;
-      mul_b <= b_operand;
-    end else if (mul_count != 4'd0) begin
-      mul_b <= mul_b >> 4;
+      mul_a <= staged_a;
+      mul_a_triple <= {staged_a[32], staged_a, 1'b0} + {{2{staged_a[32]}}, staged_a};
     end
-    mul_partial <= mul_a * $signed({1'b0, mul_b[3:0]});
+    mul_b <= next_b;
+    low_select <= {next_b[1:0] == 2'd3, next_b[1:0] == 2'd2, next_b[1:0] == 2'd1};
+    high_select <= {next_b[3:2] == 2'd3, next_b[3:2] == 2'd2, next_b[3:2] == 2'd1};
+  end
+
+  // Pick the multiples of a for the two halves of the digit
+  always_comb begin
+    low_multiple = ({35{low_select[0]}} & {{2{mul_a[32]}}, mul_a})
+      | ({35{low_select[1]}} & {mul_a[32], mul_a, 1'b0})
+      | ({35{low_select[2]}} & mul_a_triple);
+    high_multiple = ({35{high_select[0]}} & {{2{mul_a[32]}}, mul_a})
+      | ({35{high_select[1]}} & {mul_a[32], mul_a, 1'b0})
+      | ({35{high_select[2]}} & mul_a_triple);
+  end
+
+  always_ff @(posedge clk) begin
+    mul_partial <= {{3{low_multiple[34]}}, low_multiple} + {high_multiple[34], high_multiple, 2'b00};
   end
 
   always_ff @(posedge clk) begin
@@ -422,14 +485,14 @@ module twiddle_engine
     end
   end
 
-  // Evaluate the phase and the window
+  // Evaluate the phase and the window. The phase starts from c0 in FRAME, so
+  // that its three sums share one adder input with no choice in front.
   always_ff @(posedge clk) begin
     case (state)
+      FRAME: phase <= phase_c0;
       SQUARE: if (mul_done) square <= product[47:24];
       CUBE: if (mul_done) cube <= product[59:24];
-      LINEAR: if (mul_done) phase <= phase_c0 + product_word;
-      QUADRATIC: if (mul_done) phase <= phase + product_word;
-      CUBIC: if (mul_done) phase <= phase + product_word;
+      LINEAR, QUADRATIC, CUBIC: if (mul_done) phase <= phase + product_word;
       WINDOW: begin
         if (mul_done && sine_ready) begin
           window <= 15'((17'sd32767 - 17'(sine_value)) >>> 1);
@@ -449,7 +512,7 @@ module twiddle_engine
       write_table <= (group == '0) ? 2'd0 : (group[0] ? 2'd1 : 2'd2);
       write_frame <= frame;
       write_bin <= bin;
-      write_data <= {-product_rounded[16:1], real_part};
+      write_data <= {~product_less_one[16:1], real_part};
     end
   end
 
