@@ -18,7 +18,10 @@ layout = BUILD_DIR=$(2) $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(3) 2>&1 || { tail -2
 # Bound the clock tree's skew
 # The tree builder spends skew on timing unless told otherwise. The partition's port registers must arrive within
 # 33 ps (5% of the period) of their mean, and the flow's clock stage passes this on to clock_tree_synthesis.
+# The partition's bound is tighter: the spread of its registers' insertion delay sets most of the clock skew
+# across the levels, which is planned at 20 ps of the project's 30.
 export CTS_ARGS := -max_skew 30
+export PART_CTS_ARGS := -max_skew 12
 
 # Abstract writer settings, sourced by the views stages
 export ABSTRACT_SCRIPT := tools/abstract.tcl
@@ -29,4 +32,4 @@ EQUIV_TOOL := eqcheck
 
 # Settings that count as inputs of a stage
 SYNTH_COMMAND := $(SYNTH_TOOL) $(SYNTH_SCRIPT) threads=$(THREADS)
-PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS) $(CTS_ARGS)
+PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS) $(CTS_ARGS) $(PART_CTS_ARGS)
