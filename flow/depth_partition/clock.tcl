@@ -11,10 +11,10 @@ estimate_parasitics -placement
 
 # Build one tree for registers, gates and macros
 # Each macro's clock pin sits behind its clock gate. The tree builder counts the gate and the leaf buffer behind it into
-# the gated branch, so the gate is clocked earlier and the macro's pin stays near the registers' mean. CTS_ARGS
+# the gated branch, so the gate is clocked earlier and the macro's pin stays near the registers' mean. PART_CTS_ARGS
 # carries the tool's own bound on skew, which must stay inside the 33 ps (5% of the period) that the port registers
-# may lie from their mean arrival.
-set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+# may lie from their mean arrival, and is held tighter so that the top's trunks can balance the partitions.
+set cts_args [expr {[info exists ::env(PART_CTS_ARGS)] ? $::env(PART_CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -apply_ndr none {*}$cts_args
 detailed_placement

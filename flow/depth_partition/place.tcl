@@ -16,8 +16,10 @@ repair_design
 detailed_placement
 
 # Repair setup at the slow corner
+# The margin is the 25 ps that every path group must keep at placement, for the tree and for the revision-2 ECO,
+# which lands on the background stage and the lanes' sample copies and can't touch a revision-1 cell.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 25
 detailed_placement
 check_placement -verbose
 
