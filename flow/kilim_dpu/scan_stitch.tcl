@@ -45,7 +45,6 @@ if {0 in $partition_lengths} {
 
 # Size the segments and the top's own chains
 # Each of the 32 partition chains gets a segment behind it, so that it reaches the length of the three core chains.
-set chain_limit 1000
 set segment_chains [expr {8 * [llength $partition_lengths]}]
 set balanced [expr {round(double([llength $core_flops] + 8 * [tcl::mathop::+ {*}$partition_lengths]) / ($segment_chains + 3))}]
 set segment_sizes [lmap length $partition_lengths { expr {max(1, $balanced - $length)} }]
@@ -314,9 +313,15 @@ set longest [tcl::mathfunc::max {*}$lengths {*}$core_lengths]
 puts [format "scan: segments hold %d top flops, scan wire %.0f um; chains 32 to 34 %.0f um" \
     [tcl::mathop::+ {*}[lmap segment $segments { llength [lindex $segment 3] }]] $segment_wire $core_wire]
 puts "scan: $moved_ends chain ends moved off a synchronizer's first stage"
-puts "scan: longest clk chain holds $longest flops"
-if {$longest > $chain_limit} {
-    error "scan: a clk chain holds $longest flops, more than $chain_limit"
+set all_lengths [concat $lengths $core_lengths]
+set mean [expr {double([tcl::mathop::+ {*}$all_lengths]) / [llength $all_lengths]}]
+set shortest [tcl::mathfunc::min {*}$all_lengths]
+puts [format "scan: clk chains hold %d to %d flops, mean %.1f" $shortest $longest $mean]
+
+# Hold every clk chain within 1% of the mean
+# A pattern shifts as long as the longest chain, so the chains are balanced rather than held under a fixed count.
+if {$longest > 1.01 * $mean || $shortest < 0.99 * $mean} {
+    error "scan: clk chains hold $shortest to $longest flops, not within 1% of the mean [format %.1f $mean]"
 }
 
 estimate_parasitics -placement
