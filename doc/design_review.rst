@@ -5,12 +5,13 @@ The architecture was reviewed before design work by reading only the
 requirements and the plan, and a second time by reading the plan and the
 requirements against the first review's fixes. The plan for release 1.1,
 which gates the memories' clocks, was reviewed in the same way (R13 to R16),
-and so was the plan for release 1.2, which hands off stand-alone constraints
-and scan chain listings and balances the top's scan chains (R17 to R22).
-Each finding below is a case
-that was worked through the plan step by step. The fixes are part of the
-specification (*Kilim-DPU interface* and *Kilim-DPU specification*). The last
-column names the bench run (``+test=NAME``) or flow run that covers the case.
+and so were the plan for release 1.2, which hands off stand-alone constraints
+and scan chain listings and balances the top's scan chains (R17 to R22), and
+the plan for release 1.4, which adds the 1.5 GHz speed grade (R23 to R32, in
+their own section below). Each finding is a case that was worked through the
+plan step by step. The fixes are part of the specification (*Kilim-DPU
+interface* and *Kilim-DPU specification*). The last column names the bench
+run (``+test=NAME``), flow run or own check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,116 @@ column names the bench run (``+test=NAME``) or flow run that covers the case.
        scan-shift simulation takes its chain lengths from the listings.
      - the scan-shift simulation of both revisions (``make scan-shift`` and
        ``make scan-shift-rev2``)
+
+The 1.5 GHz speed grade
+-----------------------
+
+Release 1.4 closes the same block at 0.6666 ns by moving work across the
+existing stage boundaries, with no stage added and no locked limit
+loosened. Run record speed-grade-01 times release 1.3's layouts at the new
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - Cutting the background stage down to a select and the subtract breaks
+       the serpentine boundary. When the macro's word and the update register
+       feed nothing but a 2:1 select, a pixel that returns across a
+       frame-group boundary subtracts while its fourth update, a4, is still
+       being computed.
+     - serious
+     - The background memory is read one cycle earlier, from the ``dl_*``
+       ports, and its word is registered. The select, the subtract and the
+       update then start from registers, and the returning pixel takes a4
+       from the update register.
+     - the serpentine section of the locked ``order`` run with no idle
+       cycles, on the new RTL; the background stage's path group at
+       placement and behind the tree (run record speed-grade-02)
+   * - R24
+     - The retiming left out the enables of the memory clock gates. On the
+       release-1.3 layout the tree took 94 ps from that group between
+       placement and the tree (run record speed-grade-01).
+     - serious
+     - Each memory enable is held in a register beside its gate, loaded one
+       cycle ahead, which drives both the gate and the macro and resets with
+       the valid bits. Both enable groups are judged behind the tree.
+     - the partition's path groups behind the tree (run record
+       speed-grade-02); the memory clock check and the internal memory
+       access checks of the bench, with the reset in mid-traffic of bench run
+       ``reset``
+   * - R25
+     - The partition's port budgets stayed at their 1.35 GHz values. At
+       0.3333 and 0.4074 ns they add up to 740.7 ps, more than the 666.6 ps
+       period.
+     - serious
+     - Input delay 300.0 ps and output delay 366.6 ps, in the configurations
+       of both revisions.
+     - sign-off's ``sdc`` and ``constrained`` checks on the partition in both
+       revisions; the hand-off SDC endpoint check
+   * - R26
+     - Revision 2 had no margin for the tree and for its own gating. On the
+       release-1.3 layout the flagged-sample gating cost 23 to 25 ps on the
+       background update and the lanes' sample copies (run record
+       speed-grade-01).
+     - serious
+     - The ECO script is run on the trial layout before the RTL is frozen,
+       and its paths must hold at least +25 ps at placement in revision 2.
+     - the ECO on the trial layout (run record speed-grade-02); the
+       revision-2 partition's sign-off
+   * - R27
+     - The choice between the read and the write-back cannot come from the
+       entry registers. When the next burst follows with no gap, they still
+       hold the previous one.
+     - minor
+     - The choice and the address are formed from ``dl_valid``, ``dl_pos``
+       and ``dl_pixel`` against ``side``, within the partition's input
+       share.
+     - bench runs ``order`` and ``random``, with gaps of 0 to 4 cycles
+       between bursts
+   * - R28
+     - Falling back to 0.7407 ns in the lock would loosen a locked limit.
+     - minor
+     - No lock is loosened. A miss stays listed with its figure and its
+       cause, and release 1.3 remains the latest release signed off.
+     - ``signoff lock`` in a checkout of release 1.3, as recorded in
+       *Kilim-DPU*, section Releases
+   * - R29
+     - A register inside the engine's digit loop breaks both bounds: about
+       1,036 cycles to fill a frame group's table against 1,024, and about
+       2,103 to ready against 2,048.
+     - note
+     - One register stage for each multiply, outside the loop. The figures
+       are measured, not estimated.
+     - the twiddle fill check in ``make bench`` (754 and 1,538 cycles) and
+       ``make bench-fill-edit``
+   * - R30
+     - The plan's arithmetic was off. With the memories' 10% derate a
+       path from a memory to a register has about 365 ps, not 380, the
+       three groups fall short by about 51, 54 and 25 ps, and the
+       partition's VSS drop scales to about 0.52%.
+     - note
+     - Corrected in the plan.
+     - the path groups at the new period (run record speed-grade-01); the
+       partition's ``ir`` check
+   * - R31
+     - The interface's lowest ``reg_clk`` rested on the old period.
+     - note
+     - Restated from 0.6666 ns (17.6 MHz).
+     - no test; a figure in the interface only (the bench runs ``reg_clk``
+       at 100 MHz)
+   * - R32
+     - The added flip-flops take the chains past 1,000. Thirty-five chains of
+       1,000 hold 35,000 ``clk`` flip-flops, release 1.3 has 34,548, and the
+       retiming adds flip-flops in every partition.
+     - note
+     - The chains are balanced again by release 1.2's rules, with every
+       ``clk`` chain within 1% of the mean, and the interface states the
+       longest.
+     - the scan chain listings; the scan-shift simulation of both revisions

@@ -25,7 +25,7 @@ all register-port signals on the rising edge of ``reg_clk``.
      - 1
      - in
      - north
-     - core clock, 1.35 GHz
+     - core clock, 1.5 GHz (0.6666 ns)
    * - ``rst_n``
      - 1
      - in
@@ -139,11 +139,13 @@ all register-port signals on the rising edge of ``reg_clk``.
 
 In functional operation ``scan_en`` and ``test_mode`` are low. Scan chain
 4p+k (bits 0 to 31) runs through chain k of partition p and then through a
-segment of about 97 of the top's ``clk`` registers to ``scan_out[4p+k]``.
+segment of about 100 of the top's ``clk`` registers to ``scan_out[4p+k]``.
 Chains 32 to 34 run through the rest of the top's ``clk`` registers and chain
 35 through its ``reg_clk`` registers. Every chain stays in one clock domain,
-and no ``clk`` chain of revision 1 holds more than 1,000 flip-flops. The
-hand-off's scan chain listing gives each chain's flip-flops in shift order.
+and each of the 35 ``clk`` chains is within 1% of their mean length, in both
+revisions. The longest ``clk`` chain of revision 1 holds 1,002 flip-flops
+(the layout at commit ``e1439d1``). The hand-off's scan chain listing gives
+each chain's flip-flops in shift order.
 
 Sample stream
 -------------
@@ -453,8 +455,10 @@ unless a register-port reset cancels it first (see `Resets`_). After a core
 reset the core answers a request only once the background memory is cleared,
 256 ``clk`` cycles after the reset ends. By then the register port has seen
 the reset end, which takes it at most three ``reg_clk`` cycles (30 ns at
-100 MHz; the rule holds for any ``reg_clk`` of 16 MHz or more), so a cancel
-that returns the staging registers to their reset values never meets a load.
+100 MHz). A cancel that returns the staging registers to their reset values
+therefore never meets a load. The rule holds for any ``reg_clk`` of 17.6 MHz
+or more, because the 256 cycles last 256 x 0.6666 ns = 170.7 ns and three
+``reg_clk`` cycles fit in that time from 3 / 170.7 ns = 17.6 MHz up.
 
 Readiness
 ~~~~~~~~~

@@ -3,7 +3,7 @@ Kilim-DPU specification
 
 Kilim-DPU is the streaming depth processor of a stacked swept-source OCT
 sensor. One block serves a 64x32-pixel tile: it takes four 12-bit samples per
-cycle at 1.35 GHz, removes each pixel's running background, multiplies by
+cycle at 1.5 GHz, removes each pixel's running background, multiplies by
 nonuniform-DFT twiddles and accumulates eight complex depth bins per pixel
 over a sweep of up to 4,096 frames. The die carries 16 blocks for a 256x128
 array. What is seen at the ports and registers is given in the interface
@@ -36,7 +36,8 @@ Hierarchy
        loop, four bin memories
    * - ``bin_ram``, ``background_ram``
      - partition
-     - wrappers of ``fakeregfile_128x64`` and ``fakeram7_256x32``
+     - wrappers of ``fakeregfile_128x64`` and ``fakeram7_256x32`` with their
+       clock gates, and in ``bin_ram`` the enable registers of the gates
    * - ``clock_gate``
      - both
      - wrapper of the kit's integrated clock gate, test enable from
@@ -176,13 +177,15 @@ Latency
      - framing and checks, twiddle select, dealing, row copies
    * - 3
      - partition entry
-     - input register (east partition: the forward hop)
+     - input register (east partition: the forward hop), and the background
+       memory read, addressed from the ``dl_*`` ports
    * - 4
      - background
-     - background memory read, addressed from the entry register
+     - read word registered (``ram_word``), burst stage registers
    * - 5
      - background and lane
-     - subtract, local copies of sample and twiddles in each lane
+     - average select and subtract, local copies of sample and twiddles in
+       each lane
    * - 6 and 7
      - lane
      - multiply and round
@@ -201,7 +204,10 @@ Latency
      - collector register at the pins
 
 The east partition sees its input one stage later and its bins make no hop, so
-both columns give L = 11.
+both columns give L = 11. Release 1.4 moved the background memory read from
+stage 4 into the port cycle of stage 3 and registers its word at stage 4.
+Nothing else moved, no stage was added and nothing stalls, so the block stays
+cycle-exact with the reference model.
 
 Memories
 --------
@@ -225,6 +231,46 @@ own models in ``models/``. A read returns the word as it was before a write of
 the same edge. The layout treats both as black boxes with the kit's LEF and
 Liberty.
 
+Background unit
+---------------
+
+The background unit keeps each local pixel's 32-bit average in the
+single-port ``fakeram7_256x32`` and shares the port in a fixed order: the
+read of a burst's first frame, then the write-back of the last burst's
+average, then the clear.
+
+The read is made in the cycle in which a burst's first frame is at the
+partition's ``dl_*`` ports, and the macro samples it at the same edge as the
+entry register. It is therefore decided from the ports. ``read_now`` is
+``dl_valid`` with ``dl_pos`` = 0 and ``dl_pixel[0]`` equal to ``side``, and
+the address is ``dl_pixel[8:1]``. The entry register cannot serve here,
+because with no gap between two bursts it still holds the previous burst in
+that cycle. The read word is registered in ``ram_word``, on a clock gate of
+its own, when the entry stage holds a taken first frame. The background stage
+then starts from registers: a select between ``ram_word`` and the update
+register, the subtract, and the update of the average, which closes a
+one-cycle loop through the update register across two bursts of a pixel.
+``ram_word`` also holds the burst's base, the a0 that frames f+1 to f+3
+subtract (release 1.3 kept it in a separate ``base_high`` register). When a
+burst starts from the update register, ``ram_word`` takes that average in the
+burst's first stage cycle.
+
+The update register doubles as a one-entry write-back buffer. Its value is
+written back in a cycle without ``read_now``, and the clear that follows a
+core reset runs in cycles with neither. The macro's access enable, which
+drives both its clock gate and ``ce_in``, is ``read_now`` or ``pending`` or
+``fw_clear``, and ``we_in`` is the inverse of ``read_now``.
+
+A first frame takes its average from the update register instead of
+``ram_word`` when the pixel's write-back is still pending, or when the pixel's
+previous burst is finishing in the entry cycle. A pixel that returns at a
+frame-group boundary with no idle cycle thus takes its fourth update, a4,
+from the update register in the cycle in which it subtracts. No stale word is
+ever used. The read sees every write up to the end of the port cycle, and a
+newer average can only be pending in that cycle, and then still pending in
+the entry cycle where the hit logic compares it, or be finishing in the port
+cycle or the entry cycle, which the hit logic's finish term covers.
+
 Accumulate loop
 ---------------
 
@@ -234,16 +280,118 @@ the first frame of a burst is zero, the registered read data of the bin's
 macro, or a sum of the same pixel still in flight; later frames take the
 loop's own output. The 32-bit complex add follows the select. The sums in
 flight cover the previous burst of the pixel until its write-back is visible
-in the macro. A dropped burst never becomes a sum in flight.
+in the macro. A dropped burst never becomes a sum in flight. The loop keeps
+its single cycle at 1.5 GHz, and release 1.4 changed nothing in it.
+
+Twiddle engine
+--------------
+
+The top's twiddle engine computes the twiddles of each frame group into a
+table ahead of use, sequentially, on one shared multiplier. The multiplier
+takes one 4-bit digit of b a cycle (the digit loop), 94 steps a frame.
+Release 1.4 issues each multiply one cycle before it starts, with its
+operands staged in registers. At the start it forms 3a, and each 2-bit half
+of the next digit is decoded into a registered one-hot choice of a, 2a or 3a,
+so that a digit product is two selections and one add. The added cycle lies
+outside the digit loop, which still takes one cycle a step. A register inside
+the loop would double its steps and break both of the interface's bounds
+(about 1,036 cycles a fill and 2,103 to ready).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (longest on the workload)
+     - Release 1.3
+     - Release 1.4
+     - Bound
+   * - fill of a frame group's table
+     - 662 cycles
+     - 754 cycles
+     - 1,024 cycles
+   * - ready after a configuration load
+     - 1,354 cycles
+     - 1,538 cycles
+     - 2,048 cycles
+
+The bench's twiddle fill check measures both figures in every run and fails
+a run that exceeds a bound.
 
 Clocks and clock gating
 -----------------------
 
-``clk`` (0.7407 ns) and ``reg_clk`` (10 ns) are asynchronous. In the
-``scan_shift`` mode both run at 10 ns. Each lane gates its clock for each group
-of pipeline stages with its own ``clock_gate``, enabled by the valid bits of
-that group, so that a lane's stages are clocked only while a burst passes
-through them.
+``clk`` (0.6666 ns, 1.5 GHz, in ``func``) and ``reg_clk`` (10 ns) are
+asynchronous. In the ``scan_shift`` mode both run at 10 ns. The 1.35 GHz grade
+of earlier releases (0.7407 ns) is covered by the same sign-off, because every
+setup check gains 74.1 ps at the longer period and no hold check depends on
+it.
+
+Each lane gates its clock for each group of pipeline stages with its own
+``clock_gate``, enabled by the valid bits of that group, so that a lane's
+stages are clocked only while a burst passes through them. These enables
+come from registers and pass with a wide margin.
+
+Each memory's clocks come through clock gates of their own, two for a bin
+memory (read and write) and one for the background memory. The tree clocks
+these gates one stage earlier than the registers (see `Clock structure`_),
+which leaves too little of the cycle for logic in front of a gate. Each bin
+memory's read and write enables are therefore registers inside ``bin_ram``,
+beside their gates. The lane loads them one cycle ahead, and the same
+register drives the gate and the macro's ``ren_in`` or ``wen_in``:
+
+- read: ``in_valid`` with ``in_pos`` = 0 and not ``in_start``, for the memory
+  that ``in_pixel[7]`` selects
+- write-back: ``round_valid`` with ``round_pos`` = 3 and not ``round_drop``,
+  for the memory that ``round_pixel[7]`` selects
+
+The enable registers reset with the valid bits (synchronous ``rst``), so a
+reset in mid-burst leaves no memory access behind. The background memory's
+gate is the exception. Its read is decided at the ports, so its enable is
+``read_now`` from the ``dl_*`` ports or one of two flip-flops (``pending``
+and ``fw_clear``), as given in `Background unit`_.
+
+Timing budgets
+--------------
+
+Sign-off times ``clk`` at 0.6666 ns with 22 ps of setup uncertainty and an
+on-chip derate of 5%, raised to 10% on the memories because their views are
+typical only. The memories' Liberty gives 218 ps from clock to output
+(240 ps with the derate) and 50 ps of setup.
+
+Every port path of the partition runs between a register inside it and one
+in its neighbour (the top's row entry, the other partition's ``fw_*``
+registers or the east partition's bin output). The sending side gets 45% of
+the period and the receiving side 55%, both in revision 1 and revision 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Constraint
+     - Outside
+     - Left inside the partition
+   * - ``dl_*``, ``ub_*``, ``rst``, ``side``, ``scan_en``, ``scan_in``
+     - input delay
+     - 300.0 ps
+     - 366.6 ps
+   * - ``fw_*``, ``bin_*``, ``scan_out``
+     - output delay
+     - 366.6 ps
+     - 300.0 ps
+
+Both count from the mean clock arrival at the partition's registers, and
+the share left inside includes the setup uncertainty. The main margins
+follow from these figures:
+
+- A path from a memory's output to a register has about
+  666.6 - 22 - 240 - 15 - 25 = 365 ps for its logic and wire, after the
+  uncertainty, the derated clock-to-output, and 40 ps for the capturing
+  register's setup and the margin. This is the budget of the background
+  word into ``ram_word`` and of the bin memories' read data into the lanes'
+  ``read_word`` registers.
+- The background memory's read decision and address come from the ports,
+  so they have the input share: about 366.6 - 22 - 50 = 295 ps from a
+  ``dl_*`` pin to the macro's ``ce_in``, ``we_in`` and ``addr_in``. The
+  background memory sits at the west end, next to these pins.
 
 Resets
 ------
@@ -267,7 +415,8 @@ tree. At the top, each partition chain is followed by a segment of the top's
 ``clk`` flip-flops, from the partition's ``scan_out[k]`` to the top's
 ``scan_out[4p+k]``, so that the 35 ``clk`` chains are of about equal length.
 The partitions' ``scan_in`` pins stay wired to the top's ports as in the
-RTL.
+RTL. Each of the partition's four chains holds 902 flip-flops in revision 1
+(the layout at commit ``e1439d1``).
 
 Size
 ----
@@ -306,6 +455,18 @@ Both figures are from synthesis at the slow corner with LVT cells, before scan
 flops and layout buffers. The tables of the twiddle engine (3,072 bits) and
 the four row copies of the stream are the bulk of the top's registers.
 
+At 1.5 GHz, LVT cells alone grew the partition by 2%, past the frozen
+outline's 62% utilization. Synthesis therefore reads the slow corner's SLVT
+cells beside LVT, with a leakage price on the SLVT twins. The partition then
+comes to 23,744 cells, 3,608 of them registers, and 8,088 um2 with its
+macros, and the top's own logic to 22,215 cells, 6,405 of them registers
+(both from the layout at commit ``e1439d1``). The block thus holds 212,167
+cells and 35,269 registers. The partition's 49 registers beyond the table's
+figure are the 32 memory enable registers and the 32-bit ``ram_word``, less
+the 15-bit ``base_high`` that ``ram_word`` replaced. The top's 115 are the
+twiddle engine's staged operands and step count, its start flag, its 3a
+register and its registered digit selects.
+
 Floorplan
 ---------
 
@@ -317,9 +478,12 @@ channel between them and a row margin, give a core 72.6 um tall. The width
 followed from the area at RTL freeze: 8,220 um2 at 62% needed a core of
 182.6 um, and the outline is 183.7 x 73.7 um. The outline is fixed since
 then, and the floorplan stage fails if a netlist's utilization in it is more
-than a point from 62%; with the memories' 33 clock gates of release 1.1 it
-stays at 62.0%. The memories' gates size no logic column, since they sit at
-the memories' clock pins.
+than half a point from 62%. The release-1.4 netlist gives 62.4% (the layout
+at commit ``e1439d1``). The macros keep the positions that the frozen
+outline's column widths give, whatever registers are added, because the
+supply vias at their pin edges are cleared for those positions. The widths
+drawn from the current register areas are only reported. The memories' gates
+size no logic column, since they sit at the memories' clock pins.
 
 Inside the partition the entry registers and the background memory sit at
 the west end. The four lanes follow from west to east as vertical slices. A
@@ -353,17 +517,20 @@ Clock structure
 Each partition builds its own tree from its north-edge clock pin, with the
 clock gates of the lanes as branch points. Each memory's clocks come through
 clock gates of their own, enabled by the memory's read, write or access
-enable; the gate is clocked one stage earlier than a register, so that the
+enable. The gate is clocked one stage earlier than a register, so that the
 memory's clock pin stays at the registers' mean arrival and the gate's delay
-falls in the enable path, which the clock-gating checks time. The top feeds the eight partition clock pins from the
+falls in the enable path, which the clock-gating checks time. The early clock
+takes close to 100 ps from the enables' paths, which is why they start at
+registers (see `Clocks and clock gating`_) and are judged behind the tree,
+not at placement. The top feeds the eight partition clock pins from the
 north edge by one trunk a column on M7: a buffer in the middle channel
 drives a buffer in each of the two channels that hold the pins, and each of
 these drives the two partitions facing it. The top's register tree hangs the
 trunks from its root and is balanced against the partitions' insertion
 delay as their timing views give it. The partition's slow view session also
-writes the mean clock latency of its registers (189.1 ps with 25 ps of slew
-at the pin, on the parasitics that sign-off extracts), which the top's clock
-reports use. Each level's clock root buffer, like the first buffer of each
+writes the mean clock latency of its registers (227.9 ps in the layout at
+commit ``e1439d1``, with 25 ps of slew at the pin, on the parasitics that
+sign-off extracts), which the top's clock reports use. Each level's clock root buffer, like the first buffer of each
 input, sits at its pin.
 
 Power
@@ -395,16 +562,19 @@ pieces, the check spreads each partition's current along them, as the
 project's own check ``make top-ir`` does over the 476 M6 to M7 vias a rail.
 The 3% limit is shared as 0.8% for the partition and 2.2% for the top.
 
-Release 1.1 gates the memories' clocks, and the block draws 551 mW on the
-sustained workload (3.1 W/mm2), 66 mW a partition (4.9 W/mm2 of the
-partition's 13,537 um2). Of the partition's figure, 41.2 mW is the fixed
-power that the drop limit assumes for each macro (2.5 mW a 128x64 macro,
-1.2 mW the 256x32 one), which sign-off adds to the Liberty figure; it is
-about 3.0 W/mm2 of the partition on its own, and no design change reduces
-it. The figures rest on the memories'
-typical-only models, which charge every clock edge whether or not the
-memory is enabled, so they are estimates, and most of the saving would not
-carry over to a compiled memory.
+Sign-off adds a fixed power for each macro to the Liberty figure, and the
+drop limit assumes it. The figure scales with the clock, from 2.5 mW a
+128x64 macro and 1.2 mW the 256x32 one at 1.35 GHz to 2.78 mW and 1.34 mW
+at 1.5 GHz. The partition's 17 macros thus draw 45.8 mW, about 3.4 W/mm2 of
+the partition's 13,537 um2 on their own (41.2 mW and 3.0 W/mm2 before). No
+design change reduces this share.
+
+Release 1.1 gates the memories' clocks, and at 1.35 GHz the block draws
+551 mW on the sustained workload (3.1 W/mm2), 66 mW a partition (4.9 W/mm2
+of the partition). The figures rest on the memories' typical-only models,
+which charge every clock edge whether or not the memory is enabled, so they
+are estimates, and most of the saving would not carry over to a compiled
+memory.
 
 Abstract and routing at the partition edges
 -------------------------------------------
