@@ -272,3 +272,169 @@ and depth_partition-08; with the partition's own bench, a run with
 kilim_dpu-07 (all mutants 100% caught, control logic 80%, 16 of 20); an
 earlier top-level run with ``--only lock,design,bench,mutants,coverage``
 gave the same figures.
+
+Release 1.4
+-----------
+
+Release 1.4 retimes the background unit (the memory is read a cycle earlier
+from the ``dl_`` ports into ``ram_word``), the bin memories' enables (now
+registered inside ``bin_ram`` from requests a cycle ahead) and the twiddle
+engine's multiplier. The partition's run used ``--only
+lock,design,bench,mutants,coverage -j 4`` on the working tree at
+``e1439d1``, with the bench as committed::
+
+   PASS  mutants      2 of 2 items passed, 208 s
+   SIGNOFF PARTIAL depth_partition (not signed off): 5 passed; not run: gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - All benches
+     - Partition's own bench alone
+   * - Mutants, all
+     - 27 of 30 (90.0%), 1 set aside by rule
+     - 90.0%
+   * - Mutants, control
+     - 18 of 20 (90.0%)
+     - 80.0%
+   * - Lines
+     - 132 of 132 (100%)
+     - 100%
+   * - Branches
+     - 32 of 32 (100%)
+     - 96.9%
+
+``coverage/uncovered.txt`` is empty. Mutant 4 (bit 5 of the background
+memory's address inverted at the macro) is the one set aside.
+
+The top's run did not start. Its configuration includes
+``build/kilim_dpu/power_sources.toml``, which the top's power grid stage
+writes, and the working tree had no top layout::
+
+   SIGNOFF ERROR: build/kilim_dpu/power_sources.toml: [Errno 2] No such file or directory
+
+The top's mutant and coverage figures for release 1.4, and so its draw in
+the retimed twiddle engine, are therefore not known. The traces of 94, 101,
+103 and 110 above rest on the release-1.3 engine and lanes, and mutant 101
+in particular needs tracing again on the new multiplier once the top's run
+can be made.
+
+Survivors
+~~~~~~~~~
+
+Mutants 3, 7 and 29 were applied by hand to copies of the RTL, with a lane
+parameter added so that each hits only the named lane (in every partition
+of the top), and every run of ``tests/run_bench.sh`` was repeated on them.
+Mutant 108 was applied as described below. Mutant 109 was not applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 3
+     - ``scan_en`` inverted at the test enable of the read gate of memory 2,
+       lane 3
+     - killed in 10 of 10 runs by the memory clock check, now on the
+       single gate itself:
+       ``BENCH FAIL at core clock edge 1: ...g_lane[3].u_lane.g_memory[2].u_bin_ram.u_read_clock_check:
+       1 edges at the macro's clock pin, 0 allowed by its enable and scan_en``
+   * - 7
+     - reset value of ``product_valid`` inverted (lane 3)
+     - killed in 10 of 10 runs by the internal checks:
+       ``BENCH FAIL at 2000 ps: partition 0 lane 3: u_pipe_gate enable 1
+       while the copy, product and round stages are idle``
+   * - 29
+     - ``copy_valid`` inverted in ``in_valid || copy_valid`` (lane 2)
+     - killed in 10 of 10 runs by the internal checks, with the message of
+       mutant 7 for lane 2
+   * - 108
+     - ``!read_now`` stuck at 1 in ``clearing`` (background unit)
+     - equivalent at the top by reasoning, see below. The new background
+       clear check guards the premise and fails on the mutant once the top
+       sends a window during the clear
+   * - 109
+     - ``if (finish)`` inverted for ``written_emit`` (lane 3)
+     - equivalent in every state that the bench reaches, by the reasoning
+       of mutant 110 above. ``written_emit`` then holds ``sum_emit`` of
+       the burst's third position, and a burst's four positions carry
+       one emit flag, that of the window's frame group
+
+The retimed bin memory enables keep the names and timing that the internal
+checks and the memory clock check read (``read_enable`` and
+``write_enable`` inside ``bin_ram``), so both checks still judge the
+memories' pins at the same edges.
+
+Mutant 108
+~~~~~~~~~~
+
+This is reasoning on ``background_unit``, backed by the runs below. The
+clear counter advances on ``clearing``, which the design holds low while a
+first frame reads the memory (``read_now``) or a write-back is pending. The
+mutant advances it on a read as well, so the address under the read is
+skipped and keeps its average from before the reset. That changes the
+partition's bins for the pixel, but only when a first frame of the
+partition's own column reaches the ``dl_`` pins while ``fw_clear`` is
+high. The top never does this, because it holds ``dl_clear`` high only
+while the core is not ready and drops bursts until it is ready (*Kilim-DPU
+interface*, section Resets). Pending write-backs are cleared by the same
+reset that starts the clear. In the states that the top reaches the mutant
+therefore equals the design, and no check at the top can kill it. The
+partition's own bench drives windows through its clear but judges only the
+``fw_`` outputs.
+
+``tests/run_bench.sh`` now also builds
+``tests/checks/background_clear_check.sv``, bound into every background
+unit. While ``fw_clear`` is high it requires a zero write at every edge, to
+consecutive addresses from 0, and at the end of each clear exactly 256
+writes. A read or a write-back during the clear fails the run. Every run of
+both revisions passes with it on the RTL as committed, which shows that no
+window reached a partition during any clear of the bench. It was seen to
+fail on three copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - Workload run
+   * - clear counter's end compared at 200 in place of 255 (the clear falls
+       after 201 writes and rises again later in the count)
+     - ``BENCH FAIL at core clock edge 433: kilim_dpu_tb.dut.u_partition0.u_background.u_clear_check:
+       clear ended after 201 writes, expected 256``
+   * - ``dl_clear`` held at 1 in the row entry
+     - ``BENCH FAIL at core clock edge 2327: ...u_partition0.u_background.u_clear_check:
+       read at address 0 while the clear runs``
+   * - as above, with mutant 108 applied
+     - as above, and
+       ``BENCH FAIL at core clock edge 2352: ...u_partition0.u_background.u_clear_check:
+       clear write at address 71, expected address 70``
+
+The third row shows the check telling the mutant from the design once a
+window does reach the clear. The copy with ``dl_clear`` held gives no such
+line, because there the counter stalls for each read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Sign-off now
+     - Project's bench now
+   * - 3
+     - survives
+     - killed, 10 of 10 runs (memory clock check)
+   * - 7
+     - survives
+     - killed, 10 of 10 runs (internal checks)
+   * - 29
+     - survives
+     - killed, 10 of 10 runs (internal checks)
+   * - 108
+     - survives
+     - survives, equivalent at the top, premise checked
+   * - 109
+     - survives
+     - survives, equivalent in the bench's states
+
+The sign-off bench builds none of these checks, so its list stays as above.

@@ -49,15 +49,15 @@ elif [[ $revision != 1 ]]; then
   runs=("${runs[@]/%/ +rev=$revision}")
 fi
 
-# Build the two-state bench with the checks inside the lanes and tables, the memory clock check and the twiddle
-# fill check
+# Build the two-state bench with the checks inside the lanes and tables, the memory clock check, the twiddle fill
+# check and the background clear check
 # Sign-off builds the bench without them, because its netlist runs have no such hierarchy.
 if [[ $four_state == 0 ]]; then
-  echo "building the testbench with Verilator, the internal checks, the memory clock check and the twiddle fill check"
+  echo "building the testbench with Verilator, the internal checks, the memory clock, twiddle fill and background clear checks"
   verilator --binary --timing -j 4 --top-module kilim_dpu_tb -Mdir "$build/verilator" -o Vkilim_dpu_tb \
     +define+KILIM_INTERNAL_CHECKS ${BENCH_DEFINES:-} \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -f "$files" tests/checks/memory_clock_check.sv \
-    tests/checks/twiddle_fill_check.sv \
+    tests/checks/twiddle_fill_check.sv tests/checks/background_clear_check.sv \
     > "$build/verilator.log" 2>&1 \
     || { tail -20 "$build/verilator.log"; echo "build failed"; exit 1; }
 else
