@@ -61,13 +61,21 @@ module depth_partition
   logic [LANES-1:0]            lane_valid;
   logic [LOCAL_PIXEL_BITS-1:0] lane_pixel [LANES];
   logic [LANES*4*ACC_BITS-1:0] lane_sum;
+  logic                        column_side;
 
   assign scan_out = '0;
+
+  // Register the column strap
+  // The top ties side, so the copy equals it from the first edge of reset on. The entry's clock gate and the
+  // background read then take it from a register instead of through the port's input budget.
+  always_ff @(posedge clk) begin
+    column_side <= side;
+  end
 
   partition_entry u_entry (
     .clk           (clk),
     .rst           (rst),
-    .side          (side),
+    .side          (column_side),
     .scan_en       (scan_en),
     .dl_valid      (dl_valid),
     .dl_pos        (dl_pos),
@@ -108,7 +116,7 @@ module depth_partition
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .side           (side),
+    .side           (column_side),
     .next_valid     (dl_valid),
     .next_pos       (dl_pos),
     .next_pixel     (dl_pixel),
@@ -150,7 +158,7 @@ module depth_partition
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
-    .side       (side),
+    .side       (column_side),
     .out_shift  (fw_out_shift),
     .lane_valid (lane_valid),
     .lane_pixel (lane_pixel[0]),
