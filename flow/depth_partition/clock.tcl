@@ -28,7 +28,9 @@ report_clock_tree 8_cts_tree
 report_memory_clocks 8_cts_tree
 
 # Repair setup at the slow corner
+reserve_eco_setup 1
 repair_timing -setup -setup_margin 10
+reserve_eco_setup 0
 detailed_placement
 
 # Repair hold at every corner
@@ -37,7 +39,9 @@ detailed_placement
 estimate_parasitics -placement
 read_flow_constraints
 kit_free_delay_cells
+reserve_eco_setup 1
 repair_timing -setup_margin 10 -hold_margin 10
+reserve_eco_setup 0
 kit_dont_use
 detailed_placement
 check_placement -verbose

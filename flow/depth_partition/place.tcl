@@ -19,7 +19,9 @@ detailed_placement
 # The margin is the 25 ps that every path group must keep at placement, for the tree and for the revision-2 ECO,
 # which lands on the background stage and the lanes' sample copies and can't touch a revision-1 cell.
 estimate_parasitics -placement
+reserve_eco_setup 1
 repair_timing -setup -setup_margin 25
+reserve_eco_setup 0
 detailed_placement
 check_placement -verbose
 

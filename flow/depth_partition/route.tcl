@@ -22,7 +22,9 @@ report_stage 9_global_route_initial
 global_route -start_incremental
 repair_design
 kit_free_delay_cells
+reserve_eco_setup 1
 repair_timing -setup_margin 5 -hold_margin 10
+reserve_eco_setup 0
 kit_dont_use
 detailed_placement
 global_route -end_incremental
@@ -55,7 +57,9 @@ report_hold 9_route_extracted
 global_route -start_incremental
 repair_design
 kit_free_delay_cells
+reserve_eco_setup 1
 repair_timing -setup_margin 5 -hold_margin 10
+reserve_eco_setup 0
 kit_dont_use
 detailed_placement
 global_route -end_incremental

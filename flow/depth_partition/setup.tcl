@@ -12,3 +12,9 @@ set_thread_count 8
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+
+# Registers on which the revision-2 ECO lands
+# The ECO puts a select in front of the update register and a gate in front of the lanes' sample copies, and it can't
+# touch a revision-1 cell, so the repairs keep eco_reserve ps more setup slack on them. Reports time them as usual.
+set eco_landing_clock_pins {u_background.update*/CLK g_lane*.u_lane.copy_x*/CLK}
+set eco_reserve 30.0

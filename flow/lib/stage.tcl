@@ -9,6 +9,21 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports $::scan_enable]
 }
 
+# Keep a reserve of setup slack on the ECO's landing registers while repairing
+# The reserve is added to the clock's 22 ps of setup uncertainty at those registers' clock pins, and taken off again
+# before anything is reported.
+proc reserve_eco_setup {on} {
+    set pins [get_pins -quiet $::eco_landing_clock_pins]
+    if {[llength $pins] == 0} {
+        error "reserve: no clock pin matches $::eco_landing_clock_pins"
+    }
+    if {$on} {
+        set_clock_uncertainty -setup [expr {22.0 + $::eco_reserve}] $pins
+    } else {
+        set_clock_uncertainty -setup 22.0 $pins
+    }
+}
+
 # Open the database of an earlier stage
 proc open_stage {name {corner SS}} {
     foreach file [kit_liberty $corner {L SL} $::macros] {
