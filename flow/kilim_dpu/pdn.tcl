@@ -40,6 +40,38 @@ define_pdn_grid -name partitions -macro -cells depth_partition -voltage_domains 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Remove M6-M7 vias that lie inside another one of their net
+# Where an M7 strap ends over the edge of a partition's M6 supply pin, the generator can put one-column vias inside
+# the footprint of a wider via beside them, on another cut grid, and the two break the V6 spacing rule.
+set removed 0
+foreach net {VDD VSS} {
+    set rows [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via6_7_* [[$box getBlockVia] getName]]} {
+                dict lappend rows [$box yMin] $box
+            }
+        }
+    }
+    dict for {row vias} $rows {
+        foreach box $vias {
+            foreach other $vias {
+                if {$other eq $box || [$other xMax] - [$other xMin] <= [$box xMax] - [$box xMin]} {
+                    continue
+                }
+                if {[$box xMin] >= [$other xMin] && [$box xMax] <= [$other xMax]
+                    && [$box yMin] >= [$other yMin] && [$box yMax] <= [$other yMax]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "flow: removed $removed M6-M7 vias that lay inside a wider via of their net"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
