@@ -158,6 +158,39 @@ foreach pair $chain_inserts {
     puts "flow: eco [$inst getName] placed in the chain ahead of [$sibling getName]"
 }
 
+# Buffer an added register's data where it comes from a revision-1 net
+# The added register sits by its clock leaf, which can lie far from the old net's driver, and the old net's own
+# loads would carry that wire: the fw_sat output lost 71 ps to it on the trial layout. A buffer beside the driver
+# leaves the old net as it was.
+set isolated 0
+foreach inst $new_cells {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    set net [$data getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} {
+        continue
+    }
+    set name "eco_isolate_$isolated"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    set buffered [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    connect_pin $inst D $buffered
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    dict set touched_nets [$net getName] $net
+    dict set touched_nets $name $buffered
+    incr isolated
+}
+puts "flow: eco buffered the data of $isolated added registers at their old drivers"
+
 # Sweep the gates that drive nothing now
 set swept 0
 set pending $released_nets
@@ -245,7 +278,7 @@ proc pin_centre {inst} {
 }
 foreach round {1 2} {
     foreach inst $new_cells {
-        if {[[$inst getMaster] isSequential]} {
+        if {[[$inst getMaster] isSequential] || [string match eco_isolate_* [$inst getName]]} {
             continue
         }
         set register [fed_register $inst]
