@@ -28,8 +28,9 @@ report_clock_tree 8_cts_tree
 report_memory_clocks 8_cts_tree
 
 # Repair setup at the slow corner
+# The margin is the 15 ps that the memories' inputs and their clock gates' enables must keep behind the tree.
 reserve_eco_setup 1
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 15
 reserve_eco_setup 0
 detailed_placement
 
@@ -40,7 +41,7 @@ estimate_parasitics -placement
 read_flow_constraints
 kit_free_delay_cells
 reserve_eco_setup 1
-repair_timing -setup_margin 10 -hold_margin 10
+repair_timing -setup_margin 15 -hold_margin 10
 reserve_eco_setup 0
 kit_dont_use
 detailed_placement
