@@ -178,7 +178,7 @@ foreach inst $new_cells {
     }
     set name "eco_isolate_$isolated"
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
-    set buffered [odb::dbNet_create $block $name]
+    set buffered [odb::dbNet_create $block ${name}_data]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     connect_pin $inst D $buffered
@@ -186,7 +186,7 @@ foreach inst $new_cells {
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
     dict set touched_nets [$net getName] $net
-    dict set touched_nets $name $buffered
+    dict set touched_nets ${name}_data $buffered
     incr isolated
 }
 puts "flow: eco buffered the data of $isolated added registers at their old drivers"
@@ -295,9 +295,28 @@ foreach round {1 2} {
     }
 }
 
+# Put back the start cells that repair shifted
+# Repair legalizes the buffers that it adds and may shift a start cell to make room, as it did with an input buffer
+# at the west edge. The start cell goes back to its place, and the legalization that follows moves the new cell.
+proc restore_start_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name]} {
+            continue
+        }
+        lassign [dict get $::start_cells $name] master location orient
+        if {[[$inst getMaster] getName] eq $master && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+            $inst setLocation {*}$location
+            $inst setOrient $orient
+            puts "flow: eco put $name back at its start location"
+        }
+    }
+}
+
 # Lock the start cells around legalization
 # Only new and resized cells may move, and the start cells go back to PLACED afterwards.
 proc lock_start_cells {} {
+    restore_start_cells
     set ::locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
