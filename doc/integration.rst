@@ -9,13 +9,20 @@ from its east edge. It contains eight hardened copies of one partition,
 behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
 structure in the *Kilim-DPU specification*.
 
-Figures measured on a layout name the run that made them. Release 1.3 is
-signed off: its release run, a clean checkout of commit ``9c9e932``, gave
-``SIGNOFF PASS`` at every level of both revisions, and every own check
-passed, the hand-off SDC check in the place-and-route tool's timer with five
-listed misses of that timer (``runs/release-1.3.rst``). The figures come from that run's
-sign-off runs, named |partition run|, |top run|, |eco run| and |eco top
-run|, and from its own checks.
+Release 1.4 runs ``clk`` at 1.5 GHz (666.6 ps) in ``func``. The function,
+the latency, the ports and their positions, the outline, the macro positions,
+the register port, the scan ports and both revisions are those of release 1.3,
+which ran ``clk`` at 1.35 GHz (740.7 ps).
+
+Figures measured on a layout name the layout or the run that made them.
+Figures of the release-1.4 layout are read from the layout at commit
+``73336f8``. Release 1.4 has had no release run yet, so every figure of
+sign-off, of the own checks and of the hand-off checks below is release
+1.3's at 1.35 GHz and says so. They come from that release's run of commit
+``9c9e932``, which gave ``SIGNOFF PASS`` at every level of both revisions
+(run record *Release 1.3: the release run*), from its sign-off runs, named
+|partition run|, |top run|, |eco run| and |eco top run|, and from its own
+checks. Release 1.4's release run will replace them.
 
 Outline and pins
 ----------------
@@ -51,7 +58,8 @@ Outline and pins
        M9 (see `Power`_)
 
 The outline is fixed by the *Kilim-DPU specification*, section Floorplan,
-and the pin rules are those of the top's floorplan as built in |top run|.
+and the pin rules are those of the top's floorplan, which release 1.4 keeps
+as built in |top run|.
 The block's abstract gives the exact position of every pin. Inside the
 outline the partitions take two columns with a 10 um channel between them.
 The top's own logic sits in a 143.7 um strip at the west edge and its east
@@ -61,7 +69,7 @@ section Floorplan).
 Timing at the ports
 -------------------
 
-``clk`` runs at 1.35 GHz (740.7 ps) and ``reg_clk`` at 100 MHz, and the two
+``clk`` runs at 1.5 GHz (666.6 ps) and ``reg_clk`` at 100 MHz, and the two
 are asynchronous. In the ``scan_shift`` mode both run at 10 ns. The block's
 constraints, for each mode (``func`` and ``scan_shift``) and corner in ps and
 fF (see `Hand-off constraints`_), assume the budgets below outside its pins. Each budget is the largest delay outside
@@ -107,12 +115,15 @@ The chains shift only in ``scan_shift``, so the 50 ps on the test ports in
 by a ``BUFx4_ASAP7_75t_L`` and each output is loaded with 5 fF. The clocks
 carry 22 ps of setup and 8 ps of hold uncertainty, and every delay is
 derated by 5% for on-chip variation. Paths between ``clk`` and ``reg_clk``
-are bounded to one core period and have no hold check, because each passes
-a two-flop synchronizer or the apply handshake.
+are bounded to one core period (666.6 ps) and have no hold check, because
+each passes a two-flop synchronizer or the apply handshake. The budgets are
+absolute delays, the same at 1.5 GHz and at 1.35 GHz (see `Timing at
+1.35 GHz`_).
 
-In |top run| sign-off's ``sdc`` and ``constrained`` checks pass, with a worst
-setup slack of +70.8 ps at the slow corner and a worst hold slack of
-+13.5 ps at the fast corner.
+Sign-off's ``sdc`` and ``constrained`` checks must pass at both levels. In
+release 1.3 at 1.35 GHz (|top run|) they passed with a worst setup slack of
++70.8 ps at the slow corner and a worst hold slack of +13.5 ps at the fast
+corner. Release 1.4's slacks at 1.5 GHz come from its release run.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -133,8 +144,10 @@ register's clock arrival (its late arrival for the maximum delay and its
 early arrival for the minimum), and an output delay is the budget less it.
 A reference pin in the file would be evaluated at each corner, but timers
 read a reference pin differently (see the notes in ``tools/``), and one
-such file for each mode missed sign-off's slack by up to 25 ps. The means at
-each corner (release-1.3 run, the same in both modes) are:
+such file for each mode missed sign-off's slack by up to 25 ps. The means
+move with the layout, so take them from the files of your release. Release
+1.3's, at 1.35 GHz and the same in both modes, are below. Release 1.4's
+files and means come from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -184,18 +197,24 @@ files' numbers: ``make handoff-sdc`` writes them to ``build/liberty`` with
 
 ``make handoff-sdc-check`` reads each file into a session that holds only
 the level's hand-off netlist, SPEF and SDC, the kit's Liberty and the
-children's views, in the place-and-route tool's timer. At SS and FF in both
-modes of all four configurations it finds no unconstrained endpoint; in 11
-of the 16 cases the worst setup and hold slack agree with sign-off's within
-1 ps, and in five that timer reads the worst setup 1.5 to 2.9 ps below
-sign-off's, which ``signoff/pending`` lists. ``make handoff-sdc-endpoints``
+children's views, in the place-and-route tool's timer, set to time a cell's
+arcs as sign-off's timer does. It runs at SS, TT and FF in both modes of all
+four configurations (24 cases), fails on an unconstrained endpoint, and
+requires the worst setup and hold slack to agree with sign-off's within
+1 ps. In release 1.3's run, at 1.35 GHz and at SS and FF only, 11 of the
+16 cases agreed, and in five that timer read the worst setup 1.5 to 2.9 ps
+below sign-off's, because it added delay where one net drives two inputs
+of a cell.
+With the present setting all 24 cases agree within 0.161 ps on that build
+(run record *Hand-off SDC check: the router's timer against sign-off's*).
+``make handoff-sdc-endpoints``
 times every endpoint of the same netlist and SPEF twice in sign-off's timer,
 under the hand-off file and under the project's constraints as sign-off
 reads them, in both modes at SS, TT and FF. Every endpoint's setup and hold
 slack must agree within 1 ps, an endpoint that only one of them times fails,
 and the hand-off file's worst slacks must be sign-off's own run's within
-1 ps; its largest differences on the release-1.3 build are given in
-`Timing views`_.
+1 ps. Its largest differences on the release-1.3 build, at 1.35 GHz, are
+given in `Timing views`_.
 
 Timing views
 ~~~~~~~~~~~~
@@ -244,7 +263,8 @@ Read a view as the model check below reads it:
   ignores clock latency, as the hand-off SDC does. Their setup arcs in the
   ``func`` views come from a view written with ideal clocks, so that the
   bound reads the block's own slack. Timed against the clock instead, they
-  are pessimistic by the synchronizer's clock latency (about 300 ps at SS).
+  are pessimistic by the synchronizer's clock latency (about 300 ps at SS in
+  release 1.3's layout).
 
 ``make model-check`` times each view, for each level, revision, mode and
 corner, in a session of its own: the view alone in a one-cell netlist whose
@@ -257,10 +277,10 @@ differs by more than 2 ps. ``make model-check-edit`` shows it failing on a
 copy of the partition's SS view with one clock-to-output arc of
 ``bin_valid`` 5 ps longer.
 
-On the release-1.3 run's build (the checks of ``a71a9a1``) every case
-passed. The largest difference of each
-level and corner, over both revisions and both modes, is below (view less
-netlist):
+On the release-1.3 run's build at 1.35 GHz (the checks of ``a71a9a1``)
+every case passed. The largest difference of each level and corner, over
+both revisions and both modes, was as below (view less netlist). Release
+1.4's differences come from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +298,31 @@ netlist):
      - -0.662 ps, ``scan_out[25]`` hold
      - -0.617 ps, ``scan_out[28]`` hold
 
-The endpoint check of the hand-off SDC compared 18,098 endpoint slacks of
-the partition (18,102 in revision 2) and 34,269 of the top in each case, and
-the largest difference in any of its 24 cases was 0.001 ps, both between
-the two sessions and from sign-off's worst slacks.
+On the same build the endpoint check of the hand-off SDC compared 18,098
+endpoint slacks of the partition (18,102 in revision 2) and 34,269 of the top
+in each case, and the largest difference in any of its 24 cases was
+0.001 ps, both between the two sessions and from sign-off's worst slacks.
+
+Timing at 1.35 GHz
+~~~~~~~~~~~~~~~~~~
+
+The timing views and the hand-off SDC files are those of the 1.5 GHz grade.
+The same views serve the 1.35 GHz grade, because a Liberty view holds arcs
+and checks that do not depend on the period. To time the 1.35 GHz grade, you
+change only the period of ``clk`` in each ``func`` file of the hand-off SDC
+(in ps):
+
+.. code-block:: tcl
+
+   create_clock -name clk -period 740.7 [get_ports {clk}]
+
+The top's port budgets are absolute delays and the same at both grades, so
+nothing else in the file changes. Every setup check against a ``clk`` edge
+then gains 74.1 ps, and no hold check moves. The bounds on ``rst_n`` and on
+the paths between ``clk`` and ``reg_clk`` keep the file's literal 666.6 ps,
+which is tighter than the 1.35 GHz period and is met as it stands. The
+``scan_shift`` files run both clocks at 10 ns and serve both grades
+unchanged.
 
 Clock
 -----
@@ -293,14 +334,15 @@ buffer in the middle channel drives a buffer in each of the two channels
 that hold the partitions' clock pins, and each of these drives the two
 partitions facing it. Each partition builds its own tree from its pin, and
 ``reg_clk`` has a small tree of its own. The tree builder is bounded to
-30 ps of skew at both levels.
+12 ps of skew in the partition and 30 ps at the top, because the spread of
+the partition's registers sets most of the skew across the levels.
 
 The trunks are balanced against the top's registers once the top is routed
 and extracted, because the register tree comes out faster against the
 trunks than the tree builder's estimate. The route stage moves the trunk
 buffers from below the leaf buffer to the root buffer's output, and then
 sizes the trunk and channel buffers by timing on the extracted routes, so
-that the partitions' registers lie about 2.5 ps after the top's mean, where
+that the partitions' registers lie a few ps after the top's mean, where
 flat timing of both levels centres the two spreads (run records kilim_dpu-08
 and kilim_dpu-10).
 
@@ -308,16 +350,24 @@ Inside each partition the 17 memories take their clocks through clock gates
 of their own: a bin memory's read clock is gated by its read enable and its
 write clock by its write enable, and the background memory's clock by its
 access enable. These are the enables that each memory samples at the same
-edge, so the function is that of release 1.0; the gates pass every edge while
+edge, so the function is that of release 1.0. The gates pass every edge while
 ``scan_en`` is high. The partition's tree clocks each such gate earlier than
 a register, so that the memories' clock pins stay near the registers' mean
-arrival (within -4.9 to +5.9 ps of it on the clock stage's estimate) and the
-gate's delay falls in the enable path, which the clock-gating checks time
-(run record depth_partition-09). The partition's insertion delay in its
-slow timing view was 185.6 ps in release 1.0 and 195.9 ps in releases 1.1
-and 1.2, on the flow's own parasitics; on the hand-off parasitics of
-release 1.3's layout it is 189.1 ps, and the top's trunks were balanced
-against that.
+arrival and the gate's delay falls in the enable path, which the
+clock-gating checks time (run record depth_partition-09). At 1.5 GHz that
+early clock leaves too little of the cycle for logic in front of a gate. A
+bin memory's read and write enables are therefore registers beside its
+gates, loaded a cycle ahead, and the background memory's read is decided
+from the partition's ports (*Kilim-DPU specification*, sections Background
+unit and Clocks and clock gating). In |layout| the memories' clock pins lie
+within -1.6 to +5.7 ps of the registers' mean on the clock stage's estimate.
+
+The partition's insertion delay in its slow timing view was 185.6 ps in
+release 1.0 and 195.9 ps in releases 1.1 and 1.2, on the flow's own
+parasitics, and 189.1 ps on the hand-off parasitics of release 1.3's layout.
+In |layout| it is 203.2 ps in revision 1 and 204.9 ps in revision 2, on the
+parasitics that sign-off extracts, and the top's trunks are balanced against
+the revision-1 figure.
 
 The figures below are at the slow corner.
 
@@ -327,27 +377,28 @@ The figures below are at the slow corner.
    * - Figure
      - Value
      - Source
-   * - Insertion delay from the ``clk`` pin to the top's 6,076 registers
-     - 381.2 ps least, 388.2 ps mean, 397.2 ps most
-     - |top run|, final stage
+   * - Insertion delay from the ``clk`` pin to the top's 6,191 registers
+     - 399.4 ps least, 410.9 ps mean, 420.2 ps most
+     - |layout|, final stage
    * - Spread of the top's registers
-     - 16.0 ps
-     - |top run|, final stage
+     - 20.8 ps
+     - |layout|, final stage
    * - ``clk`` pin to the partitions' clock pins
-     - 200.9 to 202.3 ps
-     - |top run|, final stage
+     - 207.2 to 213.9 ps
+     - |layout|, final stage
    * - Partition's own insertion delay, from its timing view
-     - 189.1 ps
-     - |partition run|, slow view
+     - 203.2 ps
+     - |layout|, slow view
    * - ``clk`` pin to the partitions' registers
-     - about 390.0 to 391.4 ps, 1.8 to 3.2 ps after the top's mean
-     - |top run|, final stage
+     - about 410.4 to 417.1 ps, -0.5 to +6.2 ps from the top's mean
+     - |layout|, final stage
    * - Skew across both levels, earliest to latest ``clk`` register
-     - 29.8 ps, against the project's own bound of 30 ps
+     - 29.8 ps in release 1.3 at 1.35 GHz, against the project's own bound
+       of 30 ps
      - own checks of the release-1.3 run
    * - Insertion delay from the ``reg_clk`` pin to its 214 registers
-     - 133.4 ps least, 139.5 ps mean, 141.4 ps most (spread 8.0 ps)
-     - |top run|, final stage
+     - 131.5 ps least, 136.9 ps mean, 138.8 ps most (spread 7.3 ps)
+     - |layout|, final stage
 
 The port budgets count from the mean arrival at the top's registers, not from
 the ``clk`` pin. To use them as they stand, your tree must deliver ``clk`` to
@@ -357,8 +408,10 @@ depth-frame writer to the east. Any difference from that comes out of the
 budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
-parasitics of both, passes with setup +16.6 ps at the slow corner and hold
-+13.4 ps at the fast corner in ``func`` (own checks of the release-1.3 run).
+parasitics of both, must pass in both modes. In the own checks of the
+release-1.3 run, at 1.35 GHz, it passed with setup +16.6 ps at the slow
+corner and hold +13.4 ps at the fast corner in ``func``. Release 1.4's
+figures and its skew across the levels come from its release run.
 
 Latency
 -------
@@ -372,9 +425,9 @@ cycle.
 
 The bench counts the ``clk`` cycles from the fourth cycle of each pixel
 group's last burst to its east word, and fails if the count is not the same
-for every word. On its workload run it read 11 cycles for revision 1
-(|top run|) and for revision 2 (|eco run|).
-The top's sign-off limit ``bench_latency_cycles`` allows at most 12. The
+for every word. On its workload run in release 1.3 at 1.35 GHz it read
+11 cycles for revision 1 (|top run|) and for revision 2 (|eco run|). The
+top's sign-off limit ``bench_latency_cycles`` allows at most 12. The
 eleven stages are listed in the *Kilim-DPU specification*, section Latency. An
 east-column partition sees its input one stage later and its bins make one hop
 less, so both columns give the same count.
@@ -499,26 +552,28 @@ those of local pixels 128 to 255 on the east side with their pins facing west.
 The lane's logic column lies between them, and its width is set in proportion
 to the lane's register area. The floorplan places only the macros and pins. No
 region holds the loop's cells, and the timing-driven placer puts them near the
-memories that they read and write. The routed partition of |partition run| was
-read for these notes. Each lane has 271 loop registers (the sum stage, the
-selects and the read words). All but two of those of lanes 1 to 3 lie within
-their own columns, while 117 of lane 0's lie west of its column, most of them
-around the background memory.
+memories that they read and write. Each lane has 271 loop registers (the
+sum stage, the selects and the read words). In release 1.3's routed
+partition (|partition run|) all but two of those of lanes 1 to 3 lay within
+their own columns, while 117 of lane 0's lay west of its column, most of
+them around the background memory. Release 1.4 leaves the loop as it is, and
+its placement is read again from its release run.
 
 Power
 -----
 
-The block draws 549.3 mW on the bench's workload (sign-off power,
-|top run|), about 3.1 W/mm2 (*Kilim-DPU specification*, section Power). Each
-partition draws 65.8 mW (|partition run|), about 0.094 A a rail at the
-typical corner's 0.7 V. Release 1.0 drew 1,461.7 mW and 179.8 mW on the same
-workload; release 1.1 gates each memory's clocks by its enables (see
-`Clock`_).
+The power figures are sign-off's on the bench's workload. In release 1.3 at
+1.35 GHz the block drew 549.3 mW (|top run|), about 3.1 W/mm2
+(*Kilim-DPU specification*, section Power), and each partition 65.8 mW
+(|partition run|), about 0.094 A a rail at the typical corner's 0.7 V.
+Release 1.4's figures at 1.5 GHz come from its release run. Release 1.0 drew
+1,461.7 mW and 179.8 mW on the same workload, and release 1.1 gates each
+memory's clocks by its enables (see `Clock`_).
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the partition's power (mW)
+   * - Part of the partition's power at 1.35 GHz (mW)
      - Release 1.0
      - Release 1.1
      - Release 1.3
@@ -549,9 +604,11 @@ workload; release 1.1 gates each memory's clocks by its enables (see
 
 These are estimates, and a chip's power budget should take them as such.
 The memories have typical-only models, whose Liberty charges 1.345 pJ for
-every edge at ``rclk`` and ``wclk`` whether or not the memory is enabled, and
-the fixed 2.5 mW a bin memory and 1.2 mW for the background memory that the
-drop limit assumes are added on top (41.2 mW a partition). Almost all of the
+every edge at ``rclk`` and ``wclk`` whether or not the memory is enabled.
+Sign-off adds on top a fixed power for each macro, which the drop limit
+assumes and which scales with the clock. It is 2.5 mW a bin memory and
+1.2 mW for the background memory at 1.35 GHz (41.2 mW a partition), and
+2.78 mW and 1.34 mW at 1.5 GHz (45.8 mW a partition). Almost all of the
 saving, 113.3 of 113.7 mW a partition, is those models' charge for edges that
 the gates now hold back. A compiled memory charges little for an edge while
 it is disabled, so with compiled memories both releases would draw far less
@@ -593,7 +650,9 @@ A 40 um array with 16 um pads left 17.4% of drop at the partitions
 (kilim_dpu-06), so the 20 um pitch is a requirement on your bump field.
 
 The static drop limit of 3% a rail is shared as 0.8% for the partition and
-2.2% for the top (*Kilim-DPU specification*, section Power).
+2.2% for the top (*Kilim-DPU specification*, section Power). The drops below
+are release 1.3's at 1.35 GHz, and release 1.4's at 1.5 GHz come from its
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +717,7 @@ chain listing (below) says whether it returns its input inverted.
      - Registers
      - Shift clock
    * - 0 to 31, chain k of partition p on bit 4p+k
-     - partition p's chain k, then a segment of 97 or 98 top registers
+     - partition p's chain k, then a segment of 99 or 100 top registers
      - ``clk``
    * - 32 to 34
      - the rest of the top's ``clk`` domain
@@ -679,12 +738,31 @@ as its test enable, so in ``scan_shift`` every memory sees every shift edge,
 as in release 1.0, and reads or writes only where its own enable is high.
 No memory is on a chain.
 
-In revision 1 each partition chain holds 889 or 890 flip-flops, and each
-``clk`` chain of the top 987 or 988 with its segment. Chain 35 holds 214. A
-pattern therefore shifts in 988 cycles, where release 1.1's top chains of up
-to 2,026 flip-flops took 2,026. The own scan-shift check takes these lengths
-from the scan chain listings and shifts every chain of both revisions (own
-checks of the release-1.3 run).
+The lengths in revision 1 are below (|layout|). Every ``clk`` chain lies
+within 1% of the chains' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+   * - partition chains 0 to 2
+     - 902 each
+   * - partition chain 3
+     - 903
+   * - top chains 0 to 31, with their segments
+     - 1,002 each (902 or 903 in the partition, 100 or 99 in the segment)
+   * - top chains 32, 33 and 34
+     - 999, 1,000 and 1,000
+   * - top chain 35
+     - 214
+
+A pattern therefore shifts in 1,002 cycles, where release 1.1's top chains
+of up to 2,026 flip-flops took 2,026. The own scan-shift check takes the
+lengths from the scan chain listings and shifts every chain of both
+revisions. In the own checks of the release-1.3 run it shifted that
+release's chains of up to 988 flip-flops, and release 1.4's run shifts
+these.
 
 Scan chain listing
 ~~~~~~~~~~~~~~~~~~
@@ -723,8 +801,9 @@ partition's last flip-flop and in the chain's ``input_inversion``.
 
 Revision-2 test patterns must come from revision 2's netlist. The ECO adds
 the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
-ahead of ``u_entry.burst_pixel[0]``, so chains 0, 4, 8 and so on to 28 are
-one flip-flop longer (988), and every bit behind the new flip-flop is
+ahead of ``u_entry.burst_pixel[0]``, so partition chain 0 holds 903
+flip-flops and top chains 0, 4, 8 and so on to 28 are one flip-flop longer
+(1,003, |layout|), and every bit behind the new flip-flop is
 inverted once more. The revision-2 listings show both. The ECO's gates also change what ``copy_x`` and
 ``u_background.update`` capture. Patterns from revision 1 would shift
 misaligned and expect the wrong captured values in those chains.
@@ -757,7 +836,7 @@ t+260, once its background memory is cleared, and it drops bursts until it
 is ready and armed. A reset of one domain alone leaves the other running.
 
 The reset pins carry no input delay. In ``func`` the path from each pin to
-its synchronizer is bounded to one period of its clock (740.7 ps and
+its synchronizer is bounded to one period of its clock (666.6 ps and
 10 ns), with no hold check. In ``scan_shift`` they take the 4 ns budget of
 every other port. In the own checks of the release-1.1 run the reset check started the
 netlists from all X, held both resets at their minimum length in the
@@ -787,18 +866,18 @@ sample register, so that forwarding, write-back and emission need no change
      - ECO on the routed partition: an ``AND2x2`` at each of the 64
        ``copy_x`` inputs, an ``AO22x2`` at each of the 32
        ``u_background.update`` inputs, the flip-flop ``u_entry.burst_sat``
-       and buffers, 126 cells added and none moved (|eco run|), against a
-       limit of 250
+       and buffers, against a limit of 250 cells added or moved. In
+       release 1.3 sign-off counted 126 added and none moved (|eco run|)
    * - Top netlist and layout, pins, outline, clock tree
-     - as built in |top run|
+     - as built for revision 1
      - the same, with the new partition GDS and views. Sign-off's frozen
        check finds the revision-1 top's netlist unchanged, and the two DEFs
        are the same file by sha256 (``make eco-top-same``)
    * - Partition scan chain 0
      - see `Scan`_
-     - one flip-flop longer, by the ECO's insertion, so top chains 0, 4
-       and so on to 28 hold 988; the own revision-2 shift check (``make
-       scan-shift-rev2``) shifts every chain of both levels
+     - 903 flip-flops, one more by the ECO's insertion, so top chains 0,
+       4 and so on to 28 hold 1,003 (|layout|). The own revision-2 shift
+       check (``make scan-shift-rev2``) shifts every chain of both levels
    * - Scan chain listing
      - ``rev1/LEVEL/LEVEL.scan``
      - ``rev2/LEVEL/LEVEL.scan``, traced from the revision-2 netlists; use
@@ -806,39 +885,44 @@ sample register, so that forwarding, write-back and emission need no change
    * - Hand-off SDC
      - ``rev1/LEVEL/LEVEL.MODE.CORNER.sdc``
      - ``rev2/LEVEL/LEVEL.MODE.CORNER.sdc``, written from the revision-2
-       layouts. The partition's mean clock arrival lies within 0.02 ps of
-       revision 1's (see `Hand-off constraints`_), and the top's is the
-       same
+       layouts, with their own reference arrivals. In release 1.3 the
+       partition's mean clock arrival lay within 0.02 ps of revision 1's
+       (see `Hand-off constraints`_), and the top's was the same. In
+       |layout| the mean register latency of the partition's slow view is
+       204.9 ps, against 203.2 ps in revision 1 (see `Clock`_)
    * - Latency
      - 11 cycles
      - 11 cycles
-   * - Partition setup and hold at sign-off
+   * - Partition setup and hold at sign-off, release 1.3 at 1.35 GHz
      - +24.0 ps and +12.8 ps (|partition run|)
      - +11.7 ps and +12.8 ps (|eco run|)
-   * - Partition power, bench workload
+   * - Partition power, bench workload, release 1.3 at 1.35 GHz
      - see `Power`_
      - 65.8 mW (|eco run|)
-   * - Block power, bench workload
+   * - Block power, bench workload, release 1.3 at 1.35 GHz
      - 549.3 mW (|top run|)
      - 549.7 mW (|eco top run|)
 
 What was run and what was not
 -----------------------------
 
-Release 1.3's release run rebuilt every level from a clean checkout of
-``9c9e932``, judged all four configurations and ran the own checks of both
-revisions. Its hand-off SDC check in the place-and-route tool's timer
-missed sign-off's worst slack in five cases and stopped ``make signoff``;
-the checks that followed it, and that check with its misses listed, ran on
-the same build at ``a71a9a1``, which changes only the checks
-(``runs/release-1.3.rst``). The records of releases 1.2, 1.1 and 1.0 are
-``runs/release-1.2.rst``, ``runs/release-1.1.rst`` and
+Release 1.4 has had no release run. The figures above that name |layout|
+come from the flow's logs of its build of both levels and the revision-2
+ECO. Every result in the table below is release
+1.3's at 1.35 GHz. That release run rebuilt every level from a clean
+checkout of ``9c9e932``, judged all four configurations and ran the own
+checks of both revisions. Its hand-off SDC check in the place-and-route
+tool's timer missed sign-off's worst slack in five cases and stopped
+``make signoff``. The checks that followed it, and that check with its
+misses listed, ran on the same build at ``a71a9a1``, which changes only the
+checks (run record *Release 1.3: the release run*). The records of releases
+1.2, 1.1 and 1.0 are ``runs/release-1.2.rst``, ``runs/release-1.1.rst`` and
 ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run, release 1.3 at 1.35 GHz
      - Revision 1
      - Revision 2
    * - Partition, full sign-off
@@ -883,7 +967,30 @@ the same build at ``a71a9a1``, which changes only the checks
      - passed, 36 top chains of 214 to 988 flip-flops
      - passed, with chains 0, 4 and so on to 28 at 988
 
-The following was not run or not checked:
+Release 1.4's release run will make the same runs at 1.5 GHz, under the
+locked limits with ``clk`` at 0.6666 ns and the per-macro power of 2.78 mW
+and 1.34 mW:
+
+- full sign-off of the partition and the top in both revisions
+- the benches of both revisions, with the internal checks, the memory clock
+  check, the twiddle fill and readiness check against 1,024 and 2,048
+  cycles and its failing case (``make bench-fill-edit``), and the
+  background clear check
+- equivalence of both levels' layout netlists with the RTL, of the
+  revision-2 partition with the patched RTL, and the revision-2 top's
+  layout against revision 1's
+- scan shift from the listings (chains of 214 to 1,003 flip-flops) and
+  reset from all X, in both revisions
+- flat timing of both levels, the targets with the skew across the levels,
+  the boundary cuts, and the static drop cross-checks
+- the hand-off SDC files, their check in the place-and-route tool's timer at
+  SS, TT and FF, the endpoint check and the model check, each with its
+  failing case
+
+Release 1.4's figures of sign-off, of these checks and of the hand-off then
+replace release 1.3's above.
+
+The following was not run or not checked in release 1.3:
 
 - No simulation with back-annotated delays was run. The own scan and reset
   simulations are zero-delay.
@@ -900,10 +1007,12 @@ The following was not run or not checked:
   the whole die (``runs/release-1.1.rst``). Antenna
   rules do not exist for ASAP7.
 - The hand-off SDC check against sign-off's reports compares worst slacks
-  and does not run at TT, where the place-and-route tool's timer gives the
-  partition's func setup 1.5 ps from sign-off's. The endpoint check covers
-  every endpoint at SS, TT and FF, but in one timer against the project's
-  constraints, not against sign-off's own run.
+  only. In release 1.3 it did not run at TT, where the place-and-route
+  tool's timer then read the partition's func setup more than 1 ps from
+  sign-off's, and it now runs there as well (see `Hand-off constraints`_).
+  The endpoint check covers every endpoint at SS, TT and FF, but in one
+  timer against the project's constraints, not against sign-off's own
+  run.
 - The model check compares each port's worst slack, not each arc of a view,
   and only under the hand-off SDC's drivers and loads.
 - Paths through the memories are timed on their typical view only, with
@@ -911,7 +1020,7 @@ The following was not run or not checked:
 - The equivalence check compares the functional mode only. Clock domain
   crossings are checked by sign-off's ``crossings`` check, which passed in
   |top run|.
-- Three mutants of the top's run survive every bench. One
+- Three mutants of the top's run in release 1.3 survived every bench. One
   (``mul_partial_valid`` stuck in the twiddle engine) changes only frame 0,
   whose twiddles the Hann window makes zero, and two (a reset value of
   ``fw_clear`` and a write-back pixel loaded a cycle early) change
@@ -924,7 +1033,9 @@ The following was not run or not checked:
   how often that memory is clocked, not what it reads or stores; it
   survives the bench, and the memory clock check of the project's own
   bench runs fails on that change (run record *Mutants that survive the
-  bench*).
+  bench*). For release 1.4 only the partition's mutants have been run so
+  far (same record, section Release 1.4), and the top's come from its
+  release run.
 
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
@@ -933,3 +1044,4 @@ The following was not run or not checked:
 .. |partition run| replace:: release-1.3 run, depth_partition
 .. |eco run| replace:: release-1.3 run, depth_partition_rev2
 .. |eco top run| replace:: release-1.3 run, kilim_dpu_rev2
+.. |layout| replace:: the layout at commit ``73336f8``
