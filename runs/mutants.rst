@@ -308,17 +308,42 @@ lock,design,bench,mutants,coverage -j 4`` on the working tree at
 ``coverage/uncovered.txt`` is empty. Mutant 4 (bit 5 of the background
 memory's address inverted at the macro) is the one set aside.
 
-The top's run did not start. Its configuration includes
-``build/kilim_dpu/power_sources.toml``, which the top's power grid stage
-writes, and the working tree had no top layout::
+A first run of the top in a tree without a top layout stopped at once,
+because the top's configuration includes ``build/kilim_dpu/power_sources.toml``,
+which its power grid stage writes::
 
    SIGNOFF ERROR: build/kilim_dpu/power_sources.toml: [Errno 2] No such file or directory
 
-The top's mutant and coverage figures for release 1.4, and so its draw in
-the retimed twiddle engine, are therefore not known. The traces of 94, 101,
-103 and 110 above rest on the release-1.3 engine and lanes, and mutant 101
-in particular needs tracing again on the new multiplier once the top's run
-can be made.
+The top's run was then made in the working build at ``0ec9cdb`` (the RTL of
+the release), with the same options::
+
+   PASS  coverage     3 of 3 items passed, 72 s
+   PASS  mutants      2 of 2 items passed, 593 s
+   SIGNOFF PARTIAL kilim_dpu (not signed off): 5 passed; ...
+
+The top's draw is new, so its numbers do not match release 1.3's. Its
+survivors are 20, 28, 101 and 110 in the lanes' read requests, 94 in the
+entry and 98 in the twiddle engine. Each of 20, 28, 101 and 110 was applied
+by hand to every lane of a copy of the RTL, and every run of
+``tests/run_bench.sh`` on each copy failed in the internal checks, which
+find a memory read outside a first frame of a pixel that it holds (for
+example ``partition 4 lane 0: memory 0 read at address 0 outside a first
+frame of a pixel it holds``). Mutant 94 is the reset value of ``fw_clear``,
+which the partition's own bench kills at the partition, as in release 1.3.
+
+Mutant 98 holds ``mul_partial_valid`` at 1 as the condition of the
+multiplier's accumulate, so that the accumulator and the low word shift on
+after the last digit step. Every state reads the product in the cycle in
+which ``mul_done`` rises, so the bench's twiddles stay right, but a state
+that read it later would not. ``tests/checks/multiplier_hold_check.sv``, now
+in the two-state build of ``tests/run_bench.sh``, fails a run when either
+word changes at an edge with neither a start nor a valid digit product.
+Every run of both revisions passes with it (15,523 idle edges checked in
+the workload run), and on a copy of the RTL with mutant 98 applied the
+``workload`` and ``order`` runs failed::
+
+   BENCH FAIL at 493000 ps: multiplier hold check: the product changed while the multiplier was idle
+   BENCH FAIL: multiplier hold check, failures: 5076
 
 Survivors
 ~~~~~~~~~

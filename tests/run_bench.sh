@@ -57,7 +57,7 @@ if [[ $four_state == 0 ]]; then
   verilator --binary --timing -j 4 --top-module kilim_dpu_tb -Mdir "$build/verilator" -o Vkilim_dpu_tb \
     +define+KILIM_INTERNAL_CHECKS ${BENCH_DEFINES:-} \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -f "$files" tests/checks/memory_clock_check.sv \
-    tests/checks/twiddle_fill_check.sv tests/checks/background_clear_check.sv \
+    tests/checks/twiddle_fill_check.sv tests/checks/background_clear_check.sv tests/checks/multiplier_hold_check.sv \
     > "$build/verilator.log" 2>&1 \
     || { tail -20 "$build/verilator.log"; echo "build failed"; exit 1; }
 else
