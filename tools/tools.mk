@@ -18,10 +18,10 @@ layout = BUILD_DIR=$(2) $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(3) 2>&1 || { tail -2
 # Bound the clock tree's skew
 # The tree builder spends skew on timing unless told otherwise. The partition's port registers must arrive within
 # 33 ps (5% of the period) of their mean, and the flow's clock stage passes this on to clock_tree_synthesis.
-# Both bounds are tighter than that, because the spreads of both levels' register insertion delays add up to the
-# clock skew across the levels, which is planned at 20 ps of the project's 30. At 30 ps the top's west strip alone
-# spread over 20.8 ps.
-export CTS_ARGS := -max_skew 15
+# The partition's bound is tighter: the spread of its registers' insertion delay sets most of the clock skew
+# across the levels, which is planned at 20 ps of the project's 30. At 15 ps the top's register tree came out
+# 15 ps earlier against the partitions' trunks once routed, which no trunk sizing could follow.
+export CTS_ARGS := -max_skew 30
 export PART_CTS_ARGS := -max_skew 12
 
 # Abstract writer settings, sourced by the views stages
