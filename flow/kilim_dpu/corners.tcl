@@ -146,7 +146,8 @@ proc balance_partition_clock {internal_latency target reach} {
     set drivers [lsort -unique $drivers]
     set upper_nets [lsort -unique [lmap driver $drivers { [$driver findITerm A] getNet }]]
     if {[llength $upper_nets] != 1} {
-        error "clock balance: the buffers that drive the trunks do not share an input net"
+        puts "flow: clock balance left the tree as it is, because the buffers that drive the trunks do not share an input net"
+        return 0
     }
     set upper_net [lindex $upper_nets 0]
     set delays [lmap driver $drivers { expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
@@ -206,8 +207,8 @@ proc size_partition_clock {internal_latency target max_slew} {
     set partition_pins [get_pins -of_objects [get_cells u_partition*] -filter "name == clk"]
 
     set best {}
-    foreach trunk_size {BUFx16f BUFx12f BUFx10 BUFx8} {
-        foreach channel_size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
+    foreach trunk_size {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8} {
+        foreach channel_size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
             foreach inst $trunks {
                 replace_cell [get_cells [$inst getName]] ${trunk_size}_ASAP7_75t_L
             }

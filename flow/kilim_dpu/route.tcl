@@ -73,11 +73,12 @@ report_hold 9_route_extracted
 global_route -start_incremental
 
 # Balance the partitions' clock on the extracted routes
-# The target puts the partitions' registers a few ps after the top's mean, where the two levels' spreads overlap best.
-# Flat timing of both levels reads the partitions' registers about 2.5 ps later than their views do here, so the
-# target is +2.5 ps. A move of the trunks changes nets, so they are routed and extracted again before the buffers
-# are sized.
-set clock_offset_target 2.5
+# The target puts the middle of the partitions' register spread on the middle of the top's. In the flat timing of the
+# layout at 0ec9cdb the partitions' registers spread over 26.1 ps, with their mean 3.2 ps before the middle, and the
+# top's over 20.8 ps, with its mean 1.1 ps after it, so the partitions' mean belongs 4.3 ps before the top's. Flat
+# timing reads the partitions about 0.7 ps later than their views do here, so the target is -5 ps. A move of the
+# trunks changes nets, so they are routed and extracted again before the buffers are sized.
+set clock_offset_target -5.0
 if {[balance_partition_clock [partition_insertion_delay] $clock_offset_target 20.0]} {
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
