@@ -296,3 +296,22 @@ figure. Each run has a record beside this table.
      - 0
      - 0
      - 65.8 / 549.3 / 65.8 / 549.7 mW, longest chain 988
+   * - speed-grade-01
+     - release 1.3's layouts timed at 0.6666 ns (sign-off's slack check,
+       every endpoint, flat timing)
+     - -46.7 / -3.3 / -62.4 (rev. 2); flat -50.7
+     - 587 partition endpoints fail
+     - +12.8 / +13.5
+     - -
+     - -
+     - release 1.3's layouts
+   * - speed-grade-02
+     - partition retimed and laid out five times, revision-2 ECO on the
+       trial layouts; final of attempt 5 in the flow's timer
+     - +4.9 (flow); sign-off +8.9
+     - 0
+     - +11.1 (flow); sign-off +12.0
+     - 0
+     - 0
+     - 62.5% starting utilization, 109 ECO cells
+
