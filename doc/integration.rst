@@ -15,14 +15,16 @@ the register port, the scan ports and both revisions are those of release 1.3,
 which ran ``clk`` at 1.35 GHz (740.7 ps).
 
 Figures measured on a layout name the layout or the run that made them.
-Figures of the release-1.4 layout are read from the layout at commit
-``73336f8``. Release 1.4 has had no release run yet, so every figure of
-sign-off, of the own checks and of the hand-off checks below is release
-1.3's at 1.35 GHz and says so. They come from that release's run of commit
-``9c9e932``, which gave ``SIGNOFF PASS`` at every level of both revisions
-(run record *Release 1.3: the release run*), from its sign-off runs, named
-|partition run|, |top run|, |eco run| and |eco top run|, and from its own
-checks. Release 1.4's release run will replace them.
+Release 1.4 is signed off by |release run|, which rebuilds every level from
+a clean checkout. Its sign-off runs of the partition in both revisions and
+of the top in revision 1, named |partition run|, |eco run| and |top run|,
+gave ``SIGNOFF PASS``, and the figures below that name them are theirs. The
+flow's own figures of the release layout are read from the logs of that
+build. The revision-2 top's run (|eco top run|), the own checks and the
+hand-off checks of release 1.4 are recorded in the run record *Release 1.4:
+the release run*. Where a figure below is still release 1.3's, at
+1.35 GHz, it says so. Those come from that release's run of commit
+``9c9e932`` (run record *Release 1.3: the release run*).
 
 Outline and pins
 ----------------
@@ -58,8 +60,8 @@ Outline and pins
        M9 (see `Power`_)
 
 The outline is fixed by the *Kilim-DPU specification*, section Floorplan,
-and the pin rules are those of the top's floorplan, which release 1.4 keeps
-as built in |top run|.
+and the pin rules are those of the top's floorplan, unchanged since
+release 1.3.
 The block's abstract gives the exact position of every pin. Inside the
 outline the partitions take two columns with a 10 um channel between them.
 The top's own logic sits in a 143.7 um strip at the west edge and its east
@@ -120,10 +122,39 @@ each passes a two-flop synchronizer or the apply handshake. The budgets are
 absolute delays, the same at 1.5 GHz and at 1.35 GHz (see `Timing at
 1.35 GHz`_).
 
-Sign-off's ``sdc`` and ``constrained`` checks must pass at both levels. In
-release 1.3 at 1.35 GHz (|top run|) they passed with a worst setup slack of
-+70.8 ps at the slow corner and a worst hold slack of +13.5 ps at the fast
-corner. Release 1.4's slacks at 1.5 GHz come from its release run.
+Sign-off's ``sdc`` and ``constrained`` checks must pass at both levels, and no
+worst slack may be negative in either mode at SS, TT or FF. The worst
+slacks of release 1.4 at 1.5 GHz are below. The revision-2 top's are in the
+run record *Release 1.4: the release run*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - func setup, SS
+     - func hold, FF
+     - scan_shift setup, SS
+     - Timed endpoints
+   * - |partition run|
+     - +8.9 ps
+     - +12.0 ps
+     - +4,251.4 ps
+     - 18,300
+   * - |eco run|
+     - +7.6 ps
+     - +11.2 ps
+     - +4,252.1 ps
+     - 18,304
+   * - |top run|
+     - +33.2 ps
+     - +13.1 ps
+     - +5,266.1 ps
+     - 34,740
+
+The partition's worst setup and hold paths both run from its ``dl_pixel``
+inputs to the background memory's address, so they rest on the memory's
+typical-only view (see `What was run and what was not`_). The top's worst
+setup path lies inside the twiddle engine.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -145,14 +176,16 @@ early arrival for the minimum), and an output delay is the budget less it.
 A reference pin in the file would be evaluated at each corner, but timers
 read a reference pin differently (see the notes in ``tools/``), and one
 such file for each mode missed sign-off's slack by up to 25 ps. The means
-move with the layout, so take them from the files of your release. Release
-1.3's, at 1.35 GHz and the same in both modes, are below. Release 1.4's
-files and means come from its release run.
+move with the layout, so take them from the files of your release.
+Release 1.4's files and their means are written by its release run (run
+record *Release 1.4: the release run*). The means below are release 1.3's,
+at 1.35 GHz and the same in both modes, and do not hold for release 1.4's
+layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and revision
+   * - Level and revision, release 1.3 at 1.35 GHz
      - Clock
      - SS (ps)
      - TT (ps)
@@ -207,6 +240,7 @@ below sign-off's, because it added delay where one net drives two inputs
 of a cell.
 With the present setting all 24 cases agree within 0.161 ps on that build
 (run record *Hand-off SDC check: the router's timer against sign-off's*).
+Release 1.4's cases are in the run record *Release 1.4: the release run*.
 ``make handoff-sdc-endpoints``
 times every endpoint of the same netlist and SPEF twice in sign-off's timer,
 under the hand-off file and under the project's constraints as sign-off
@@ -214,7 +248,8 @@ reads them, in both modes at SS, TT and FF. Every endpoint's setup and hold
 slack must agree within 1 ps, an endpoint that only one of them times fails,
 and the hand-off file's worst slacks must be sign-off's own run's within
 1 ps. Its largest differences on the release-1.3 build, at 1.35 GHz, are
-given in `Timing views`_.
+given in `Timing views`_, and release 1.4's are in the run record *Release
+1.4: the release run*.
 
 Timing views
 ~~~~~~~~~~~~
@@ -280,12 +315,12 @@ copy of the partition's SS view with one clock-to-output arc of
 On the release-1.3 run's build at 1.35 GHz (the checks of ``a71a9a1``)
 every case passed. The largest difference of each level and corner, over
 both revisions and both modes, was as below (view less netlist). Release
-1.4's differences come from its release run.
+1.4's results are in the run record *Release 1.4: the release run*.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level, release 1.3 at 1.35 GHz
      - SS
      - TT
      - FF
@@ -302,6 +337,8 @@ On the same build the endpoint check of the hand-off SDC compared 18,098
 endpoint slacks of the partition (18,102 in revision 2) and 34,269 of the top
 in each case, and the largest difference in any of its 24 cases was
 0.001 ps, both between the two sessions and from sign-off's worst slacks.
+Release 1.4's sign-off runs time the endpoints given in `Timing at the
+ports`_.
 
 Timing at 1.35 GHz
 ~~~~~~~~~~~~~~~~~~
@@ -341,10 +378,10 @@ The trunks are balanced against the top's registers once the top is routed
 and extracted, because the register tree comes out faster against the
 trunks than the tree builder's estimate. The route stage moves the trunk
 buffers from below the leaf buffer to the root buffer's output, and then
-sizes the trunk and channel buffers by timing on the extracted routes, so
-that the partitions' registers lie a few ps after the top's mean, where
-flat timing of both levels centres the two spreads (run records kilim_dpu-08
-and kilim_dpu-10).
+sizes the trunk and channel buffers by timing on the extracted routes. It
+aims the partitions' mean 5 ps before the top's, so that the middles of the
+two levels' register spreads meet in the flat timing of both levels (run
+record speed-grade-03).
 
 Inside each partition the 17 memories take their clocks through clock gates
 of their own: a bin memory's read clock is gated by its read enable and its
@@ -359,15 +396,16 @@ early clock leaves too little of the cycle for logic in front of a gate. A
 bin memory's read and write enables are therefore registers beside its
 gates, loaded a cycle ahead, and the background memory's read is decided
 from the partition's ports (*Kilim-DPU specification*, sections Background
-unit and Clocks and clock gating). In |layout| the memories' clock pins lie
-within -1.6 to +5.7 ps of the registers' mean on the clock stage's estimate.
+unit and Clocks and clock gating). In |release run| the memories' clock
+pins lie within -1.6 to +5.7 ps of the registers' mean on the clock stage's
+estimate.
 
 The partition's insertion delay in its slow timing view was 185.6 ps in
 release 1.0 and 195.9 ps in releases 1.1 and 1.2, on the flow's own
 parasitics, and 189.1 ps on the hand-off parasitics of release 1.3's layout.
-In |layout| it is 203.2 ps in revision 1 and 204.9 ps in revision 2, on the
-parasitics that sign-off extracts, and the top's trunks are balanced against
-the revision-1 figure.
+In |release run| it is 203.2 ps in revision 1 and 204.8 ps in revision 2,
+on the parasitics that sign-off extracts, and the top's trunks are balanced
+against the revision-1 figure.
 
 The figures below are at the slow corner.
 
@@ -379,26 +417,28 @@ The figures below are at the slow corner.
      - Source
    * - Insertion delay from the ``clk`` pin to the top's 6,191 registers
      - 399.4 ps least, 410.9 ps mean, 420.2 ps most
-     - |layout|, final stage
+     - |release run|, final stage
    * - Spread of the top's registers
      - 20.8 ps
-     - |layout|, final stage
+     - |release run|, final stage
    * - ``clk`` pin to the partitions' clock pins
-     - 207.2 to 213.9 ps
-     - |layout|, final stage
+     - 200.0 to 206.2 ps
+     - |release run|, final stage
    * - Partition's own insertion delay, from its timing view
      - 203.2 ps
-     - |layout|, slow view
+     - |release run|, slow view
    * - ``clk`` pin to the partitions' registers
-     - about 410.4 to 417.1 ps, -0.5 to +6.2 ps from the top's mean
-     - |layout|, final stage
+     - about 403.2 to 409.4 ps, -7.7 to -1.4 ps from the top's mean
+     - |release run|, final stage
+   * - ``clk`` registers in the flat timing of both levels
+     - partitions 394.7 to 420.4 ps, top 399.4 to 420.2 ps
+     - ``make targets`` on the working build of the same layout
    * - Skew across both levels, earliest to latest ``clk`` register
-     - 29.8 ps in release 1.3 at 1.35 GHz, against the project's own bound
-       of 30 ps
-     - own checks of the release-1.3 run
+     - 25.7 ps, against the project's own bound of 30 ps
+     - ``make targets`` on the working build of the same layout
    * - Insertion delay from the ``reg_clk`` pin to its 214 registers
      - 131.5 ps least, 136.9 ps mean, 138.8 ps most (spread 7.3 ps)
-     - |layout|, final stage
+     - |release run|, final stage
 
 The port budgets count from the mean arrival at the top's registers, not from
 the ``clk`` pin. To use them as they stand, your tree must deliver ``clk`` to
@@ -408,10 +448,12 @@ depth-frame writer to the east. Any difference from that comes out of the
 budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
-parasitics of both, must pass in both modes. In the own checks of the
-release-1.3 run, at 1.35 GHz, it passed with setup +16.6 ps at the slow
-corner and hold +13.4 ps at the fast corner in ``func``. Release 1.4's
-figures and its skew across the levels come from its release run.
+parasitics of both, must pass in both modes. On the working build, whose
+final layouts are those of |release run| by sha256, it passes in both
+modes, with setup +18.9 ps at the slow corner and hold +12.7 ps at the fast
+corner in ``func`` (run record speed-grade-03). The release run's own
+checks repeat the flat timing and the skew across the levels, and their
+results are in the run record *Release 1.4: the release run*.
 
 Latency
 -------
@@ -425,8 +467,8 @@ cycle.
 
 The bench counts the ``clk`` cycles from the fourth cycle of each pixel
 group's last burst to its east word, and fails if the count is not the same
-for every word. On its workload run in release 1.3 at 1.35 GHz it read
-11 cycles for revision 1 (|top run|) and for revision 2 (|eco run|). The
+for every word. On its workload run at 1.5 GHz it read 11 cycles for
+revision 1 (|top run|) and for revision 2 (|eco run|). The
 top's sign-off limit ``bench_latency_cycles`` allows at most 12. The
 eleven stages are listed in the *Kilim-DPU specification*, section Latency. An
 east-column partition sees its input one stage later and its bins make one hop
@@ -554,45 +596,50 @@ to the lane's register area. The floorplan places only the macros and pins. No
 region holds the loop's cells, and the timing-driven placer puts them near the
 memories that they read and write. Each lane has 271 loop registers (the
 sum stage, the selects and the read words). In release 1.3's routed
-partition (|partition run|) all but two of those of lanes 1 to 3 lay within
-their own columns, while 117 of lane 0's lay west of its column, most of
-them around the background memory. Release 1.4 leaves the loop as it is, and
-its placement is read again from its release run.
+partition all but two of those of lanes 1 to 3 lay within their own
+columns, while 117 of lane 0's lay west of its column, most of them around
+the background memory. Release 1.4 leaves the loop as it is, and the
+placement of its loop registers has not been counted again.
 
 Power
 -----
 
-The power figures are sign-off's on the bench's workload. In release 1.3 at
-1.35 GHz the block drew 549.3 mW (|top run|), about 3.1 W/mm2
-(*Kilim-DPU specification*, section Power), and each partition 65.8 mW
-(|partition run|), about 0.094 A a rail at the typical corner's 0.7 V.
-Release 1.4's figures at 1.5 GHz come from its release run. Release 1.0 drew
-1,461.7 mW and 179.8 mW on the same workload, and release 1.1 gates each
-memory's clocks by its enables (see `Clock`_).
+The power figures are sign-off's on the bench's workload. In release 1.4 at
+1.5 GHz the block drew 615.2 mW (|top run|), about 3.5 W/mm2 of its
+0.176 mm2, and each partition 73.76 mW (|partition run|), about 0.105 A a
+rail at the typical corner's 0.7 V. The block's figure counts each
+partition at its own run's power. Sign-off's limits are 680 mW for the
+block and 80 mW for a partition. Release 1.0 drew 1,461.7 mW and 179.8 mW
+on the same workload at 1.35 GHz, and release 1.1 gates each memory's
+clocks by its enables (see `Clock`_).
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the partition's power at 1.35 GHz (mW)
-     - Release 1.0
-     - Release 1.1
-     - Release 1.3
-   * - Macros, of which 41.2 mW are the fixed per-macro figures
+   * - Part of the partition's power (mW)
+     - Release 1.0, 1.35 GHz
+     - Release 1.1, 1.35 GHz
+     - Release 1.4, 1.5 GHz
+   * - Macros
      - 163.3
      - 50.0
-     - 50.0
+     - 55.2
+   * - Fixed per-macro figures, within the macros
+     - 41.2
+     - 41.2
+     - 45.8
    * - Combinational logic
      - 8.1
      - 8.2
-     - 8.1
+     - 9.4
    * - Sequential cells
      - 5.3
      - 5.4
-     - 5.2
+     - 6.2
    * - Clock tree
      - 3.1
      - 2.5
-     - 2.5
+     - 2.9
    * - Leakage, within the above
      - 2.3
      - 2.3
@@ -600,7 +647,7 @@ memory's clocks by its enables (see `Clock`_).
    * - Total
      - 179.8
      - 66.1
-     - 65.8
+     - 73.8
 
 These are estimates, and a chip's power budget should take them as such.
 The memories have typical-only models, whose Liberty charges 1.345 pJ for
@@ -650,9 +697,8 @@ A 40 um array with 16 um pads left 17.4% of drop at the partitions
 (kilim_dpu-06), so the 20 um pitch is a requirement on your bump field.
 
 The static drop limit of 3% a rail is shared as 0.8% for the partition and
-2.2% for the top (*Kilim-DPU specification*, section Power). The drops below
-are release 1.3's at 1.35 GHz, and release 1.4's at 1.5 GHz come from its
-release run.
+2.2% for the top (*Kilim-DPU specification*, section Power). Release 1.4's
+drops at 1.5 GHz are below.
 
 .. list-table::
    :header-rows: 1
@@ -662,26 +708,26 @@ release run.
      - VDD
      - VSS
      - Source
-   * - Partition
+   * - Partition, revision 1
      - 0.8%
-     - 0.39%
-     - 0.47%
+     - 0.349%
+     - 0.335%
      - sign-off ``ir``, |partition run|
+   * - Partition, revision 2
+     - 0.8%
+     - 0.363%
+     - 0.349%
+     - sign-off ``ir``, |eco run|
    * - Top grid
      - 2.2%
-     - 0.70%
-     - 0.65%
+     - 0.912%
+     - 1.151%
      - sign-off ``ir``, |top run|
-   * - Top grid, own cross-check
-     - 2.2%
-     - 0.73%
-     - 0.79%
-     - own check ``make top-ir``, release-1.3 run
-   * - Both levels
-     - 3%
-     - 1.13%
-     - 1.25%
-     - own check ``make targets-ir``, release-1.3 run
+
+The own cross-check of the top's grid (``make top-ir``, against 2.2%) and
+the check of both levels together (``make targets-ir``, against 3%) run
+among the release run's own checks, and their results are in the run record
+*Release 1.4: the release run*.
 
 Sign-off's ``ir`` check ties a hardened partition's current to the centre
 of each rectangle of its supply pins. The partition's abstract therefore
@@ -738,8 +784,8 @@ as its test enable, so in ``scan_shift`` every memory sees every shift edge,
 as in release 1.0, and reads or writes only where its own enable is high.
 No memory is on a chain.
 
-The lengths in revision 1 are below (|layout|). Every ``clk`` chain lies
-within 1% of the chains' mean.
+The lengths in revision 1 are below (|release run|, scan stitching).
+Every ``clk`` chain lies within 1% of the chains' mean.
 
 .. list-table::
    :header-rows: 1
@@ -760,9 +806,8 @@ within 1% of the chains' mean.
 A pattern therefore shifts in 1,002 cycles, where release 1.1's top chains
 of up to 2,026 flip-flops took 2,026. The own scan-shift check takes the
 lengths from the scan chain listings and shifts every chain of both
-revisions. In the own checks of the release-1.3 run it shifted that
-release's chains of up to 988 flip-flops, and release 1.4's run shifts
-these.
+revisions. It runs among the release run's own checks, and its result is in
+the run record *Release 1.4: the release run*.
 
 Scan chain listing
 ~~~~~~~~~~~~~~~~~~
@@ -803,7 +848,7 @@ Revision-2 test patterns must come from revision 2's netlist. The ECO adds
 the flip-flop ``u_entry.burst_sat`` to chain 0 of every partition, just
 ahead of ``u_entry.burst_pixel[0]``, so partition chain 0 holds 903
 flip-flops and top chains 0, 4, 8 and so on to 28 are one flip-flop longer
-(1,003, |layout|), and every bit behind the new flip-flop is
+(1,003, |release run|), and every bit behind the new flip-flop is
 inverted once more. The revision-2 listings show both. The ECO's gates also change what ``copy_x`` and
 ``u_background.update`` capture. Patterns from revision 1 would shift
 misaligned and expect the wrong captured values in those chains.
@@ -866,18 +911,18 @@ sample register, so that forwarding, write-back and emission need no change
      - ECO on the routed partition: an ``AND2x2`` at each of the 64
        ``copy_x`` inputs, an ``AO22x2`` at each of the 32
        ``u_background.update`` inputs, the flip-flop ``u_entry.burst_sat``
-       and buffers, against a limit of 250 cells added or moved. In
-       release 1.3 sign-off counted 126 added and none moved (|eco run|)
+       and buffers, against a limit of 250 cells added or moved. Sign-off
+       counted 109 added and none moved (|eco run|)
    * - Top netlist and layout, pins, outline, clock tree
      - as built for revision 1
      - the same, with the new partition GDS and views. Sign-off's frozen
-       check finds the revision-1 top's netlist unchanged, and the two DEFs
-       are the same file by sha256 (``make eco-top-same``)
+       check must find the revision-1 top's netlist unchanged, and the two
+       DEFs must be the same file by sha256 (``make eco-top-same``)
    * - Partition scan chain 0
      - see `Scan`_
      - 903 flip-flops, one more by the ECO's insertion, so top chains 0,
-       4 and so on to 28 hold 1,003 (|layout|). The own revision-2 shift
-       check (``make scan-shift-rev2``) shifts every chain of both levels
+       4 and so on to 28 hold 1,003 (|release run|). The own revision-2
+       shift check (``make scan-shift-rev2``) shifts every chain of both levels
    * - Scan chain listing
      - ``rev1/LEVEL/LEVEL.scan``
      - ``rev2/LEVEL/LEVEL.scan``, traced from the revision-2 netlists; use
@@ -885,44 +930,40 @@ sample register, so that forwarding, write-back and emission need no change
    * - Hand-off SDC
      - ``rev1/LEVEL/LEVEL.MODE.CORNER.sdc``
      - ``rev2/LEVEL/LEVEL.MODE.CORNER.sdc``, written from the revision-2
-       layouts, with their own reference arrivals. In release 1.3 the
-       partition's mean clock arrival lay within 0.02 ps of revision 1's
-       (see `Hand-off constraints`_), and the top's was the same. In
-       |layout| the mean register latency of the partition's slow view is
-       204.9 ps, against 203.2 ps in revision 1 (see `Clock`_)
+       layouts, with their own reference arrivals. In |release run| the
+       mean register latency of the partition's slow view is 204.8 ps,
+       against 203.2 ps in revision 1 (see `Clock`_), and sign-off's mean
+       clock arrival at SS is 198.9 ps, against 197.3 ps. Release 1.3's two
+       revisions, for comparison, had partition means within 0.02 ps of each
+       other (see `Hand-off constraints`_)
    * - Latency
      - 11 cycles
      - 11 cycles
-   * - Partition setup and hold at sign-off, release 1.3 at 1.35 GHz
-     - +24.0 ps and +12.8 ps (|partition run|)
-     - +11.7 ps and +12.8 ps (|eco run|)
-   * - Partition power, bench workload, release 1.3 at 1.35 GHz
-     - see `Power`_
-     - 65.8 mW (|eco run|)
-   * - Block power, bench workload, release 1.3 at 1.35 GHz
-     - 549.3 mW (|top run|)
-     - 549.7 mW (|eco top run|)
+   * - Partition setup (``func``, SS) and hold (FF) at sign-off
+     - +8.9 ps and +12.0 ps (|partition run|)
+     - +7.6 ps and +11.2 ps (|eco run|)
+   * - Partition power, bench workload
+     - 73.76 mW (|partition run|)
+     - 73.81 mW (|eco run|)
+   * - Block power, bench workload
+     - 615.2 mW (|top run|)
+     - in the run record *Release 1.4: the release run* (|eco top run|)
 
 What was run and what was not
 -----------------------------
 
-Release 1.4 has had no release run. The figures above that name |layout|
-come from the flow's logs of its build of both levels and the revision-2
-ECO. Every result in the table below is release
-1.3's at 1.35 GHz. That release run rebuilt every level from a clean
-checkout of ``9c9e932``, judged all four configurations and ran the own
-checks of both revisions. Its hand-off SDC check in the place-and-route
-tool's timer missed sign-off's worst slack in five cases and stopped
-``make signoff``. The checks that followed it, and that check with its
-misses listed, ran on the same build at ``a71a9a1``, which changes only the
-checks (run record *Release 1.3: the release run*). The records of releases
-1.2, 1.1 and 1.0 are ``runs/release-1.2.rst``, ``runs/release-1.1.rst`` and
-``runs/release-1.0.rst``.
+Release 1.4 is signed off by |release run|, which runs ``make signoff`` in a
+clean checkout under the locked limits, with ``clk`` at 0.6666 ns and the
+per-macro power of 2.78 mW and 1.34 mW. It rebuilds every level, runs full
+sign-off of all four configurations and the own checks of both revisions,
+writes the hand-off and runs the hand-off checks. The results known so far
+are below. The rest is recorded in the run record *Release 1.4: the
+release run*.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run, release 1.3 at 1.35 GHz
+   * - Run, release 1.4 at 1.5 GHz
      - Revision 1
      - Revision 2
    * - Partition, full sign-off
@@ -930,55 +971,21 @@ checks (run record *Release 1.3: the release run*). The records of releases
      - passed, 30 checks (|eco run|)
    * - Top, full sign-off
      - passed, 29 checks (|top run|)
-     - passed, 30 checks (|eco top run|)
-   * - Equivalence of the layout netlists with the RTL
-     - both levels (own checks)
-     - partition against the patched RTL (``make eco-equiv``)
-   * - Scan shift, reset from all X
-     - passed (own checks)
-     - passed, with the revision-2 partition in the revision-1 top
-       (``make own-checks-rev2``)
-   * - Flat timing of both levels
-     - passed (own checks)
-     - not run
-   * - Top's static drop by the own cross-check
-     - passed (``make top-ir``)
-     - passed (``make top-ir-rev2``), 0.73% and 0.79%
-   * - Hand-off SDC alone against sign-off, SS and FF, both modes, in the
-       place-and-route tool's timer
-     - 5 of 8 cases within 1 ps; partition func at SS and FF and top
-       scan_shift at FF 1.5 to 2.9 ps off, listed misses of that timer
-       (``make handoff-sdc-check``)
-     - 6 of 8 within 1 ps; partition func at FF and top scan_shift at FF
-       listed likewise
-   * - Hand-off SDC worst slacks against sign-off in sign-off's timer, SS,
-       TT and FF, both modes
-     - passed, both levels (``make handoff-sdc-endpoints``)
-     - passed, both levels
-   * - Hand-off SDC against the project's constraints, every endpoint, SS,
-       TT and FF, both modes
-     - passed, both levels (``make handoff-sdc-endpoints``)
-     - passed, both levels
-   * - Timing views against the hand-off netlists, every port, SS, TT and
-       FF, both modes
-     - passed, both levels (``make model-check``)
-     - passed, both levels
-   * - Scan shift from the scan chain listings
-     - passed, 36 top chains of 214 to 988 flip-flops
-     - passed, with chains 0, 4 and so on to 28 at 988
+     - in the run record (|eco top run|)
 
-Release 1.4's release run will make the same runs at 1.5 GHz, under the
-locked limits with ``clk`` at 0.6666 ns and the per-macro power of 2.78 mW
-and 1.34 mW:
+A second DRC draw of the top on 368 other windows (``signoff run --only
+drc --seed 2``) passed all three items.
 
-- full sign-off of the partition and the top in both revisions
+The release run also makes the runs below, each against the rule given in
+the sections above, and their results are in the same run record:
+
 - the benches of both revisions, with the internal checks, the memory clock
   check, the twiddle fill and readiness check against 1,024 and 2,048
   cycles and its failing case (``make bench-fill-edit``), and the
   background clear check
 - equivalence of both levels' layout netlists with the RTL, of the
   revision-2 partition with the patched RTL, and the revision-2 top's
-  layout against revision 1's
+  layout against revision 1's (``make eco-top-same``)
 - scan shift from the listings (chains of 214 to 1,003 flip-flops) and
   reset from all X, in both revisions
 - flat timing of both levels, the targets with the skew across the levels,
@@ -987,32 +994,28 @@ and 1.34 mW:
   SS, TT and FF, the endpoint check and the model check, each with its
   failing case
 
-Release 1.4's figures of sign-off, of these checks and of the hand-off then
-replace release 1.3's above.
+The records of the earlier releases are the run records *Release 1.3: the
+release run*, *Release 1.2: the release run*, *Release 1.1: the release
+runs* and *Release 1.0: the release run*.
 
-The following was not run or not checked in release 1.3:
+The following was not run or not checked in release 1.4:
 
 - No simulation with back-annotated delays was run. The own scan and reset
   simulations are zero-delay.
 - The scan capture cycle and test-mode behaviour were not simulated.
 - DRC was judged on sampled windows: 36 of the partition's 152 and 368 of
-  the top's 1,836 in each run. Release 1.3's top layout was judged by the
-  release run's draw and by a second draw of 368 other windows
-  (``signoff run --only drc --seed 2``), which passed all three items; no
-  second draw was made for release 1.2. On release 1.1's first
+  the top's 1,836 in each run. Release 1.4's top layout was judged by the
+  release run's draw and by the second draw. On release 1.1's first
   top layout both draws had found the same marker, a via of the top 24 nm
-  from a via inside a partition at a pin; the partition's abstract now
+  from a via inside a partition at a pin. The partition's abstract now
   gives the top its cuts near the edges, and the own check ``make
   boundary-cuts`` measures every pair of a top cut and a partition cut on
-  the whole die (``runs/release-1.1.rst``). Antenna
+  the whole die (run record *Release 1.1: the release runs*). Antenna
   rules do not exist for ASAP7.
-- The hand-off SDC check against sign-off's reports compares worst slacks
-  only. In release 1.3 it did not run at TT, where the place-and-route
-  tool's timer then read the partition's func setup more than 1 ps from
-  sign-off's, and it now runs there as well (see `Hand-off constraints`_).
-  The endpoint check covers every endpoint at SS, TT and FF, but in one
-  timer against the project's constraints, not against sign-off's own
-  run.
+- The hand-off SDC check in the place-and-route tool's timer compares
+  worst slacks only. The endpoint check covers every endpoint at SS, TT
+  and FF, but in one timer against the project's constraints, not against
+  sign-off's own run.
 - The model check compares each port's worst slack, not each arc of a view,
   and only under the hand-off SDC's drivers and loads.
 - Paths through the memories are timed on their typical view only, with
@@ -1020,28 +1023,21 @@ The following was not run or not checked in release 1.3:
 - The equivalence check compares the functional mode only. Clock domain
   crossings are checked by sign-off's ``crossings`` check, which passed in
   |top run|.
-- Three mutants of the top's run in release 1.3 survived every bench. One
-  (``mul_partial_valid`` stuck in the twiddle engine) changes only frame 0,
-  whose twiddles the Hann window makes zero, and two (a reset value of
-  ``fw_clear`` and a write-back pixel loaded a cycle early) change
-  registers that no port shows; the partition's own bench kills the first
-  of these at the partition, and the second is taken as equivalent by
-  reasoning on the lane. The benches' checks inside the lanes kill the
-  three partition mutants that no port shows, but they run only in the
-  project's own bench runs, not in sign-off's. A fourth partition mutant,
-  the test enable inverted at one memory's read-clock gate, changes only
-  how often that memory is clocked, not what it reads or stores; it
-  survives the bench, and the memory clock check of the project's own
-  bench runs fails on that change (run record *Mutants that survive the
-  bench*). For release 1.4 only the partition's mutants have been run so
-  far (same record, section Release 1.4), and the top's come from its
-  release run.
+- In |top run| sign-off's benches caught 28 of 30 mutants (one more proved
+  equivalent and one set aside by rule) and 16 of 20 of the control set.
+  Its six survivors are answered in the run record *Mutants that survive
+  the bench*: the four in the lanes' memory read requests and the
+  multiplier's ``mul_partial_valid`` fail the project's own bench runs (the
+  internal checks and the multiplier hold check), and the reset value of
+  ``fw_clear`` fails the partition's own bench. The partition's survivors,
+  among them the test enable inverted at one memory's read-clock gate,
+  which only the memory clock check catches, are in the same record.
 
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |top run| replace:: release-1.3 run, kilim_dpu
-.. |partition run| replace:: release-1.3 run, depth_partition
-.. |eco run| replace:: release-1.3 run, depth_partition_rev2
-.. |eco top run| replace:: release-1.3 run, kilim_dpu_rev2
-.. |layout| replace:: the layout at commit ``73336f8``
+.. |release run| replace:: the release-1.4 run of ``2e12c32``
+.. |top run| replace:: release-1.4 run, kilim_dpu
+.. |partition run| replace:: release-1.4 run, depth_partition
+.. |eco run| replace:: release-1.4 run, depth_partition_rev2
+.. |eco top run| replace:: release-1.4 run, kilim_dpu_rev2
