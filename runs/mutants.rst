@@ -463,3 +463,10 @@ line, because there the counter stalls for each read.
      - survives, equivalent in the bench's states
 
 The sign-off bench builds none of these checks, so its list stays as above.
+
+The release run's draw, on the RTL of ``0ec9cdb`` with the strap register,
+numbers the partition's survivors 3, 8, 30, 108 and 109. Its notes name
+the same changes as 3, 7, 29, 108 and 109 above (8: the reset value of
+``product_valid`` in lane 3; 30: ``copy_valid`` inverted in ``in_valid ||
+copy_valid`` in lane 2). The top's survivors in that run are 20, 28, 94,
+98, 101 and 110, as above (run record *Release 1.4: the release run*).
