@@ -315,3 +315,33 @@ figure. Each run has a record beside this table.
      - 0
      - 62.5% starting utilization, 109 ECO cells
 
+   * - speed-grade-03
+     - top laid out three times on the retimed partition, clock balance
+       against the partitions' views; run 3 routed, in the flow's timer
+       and flat timing
+     - +26.0 (flow); flat +18.9
+     - 0
+     - +13.8 (flow); flat +12.7
+     - -
+     - 0 router markers
+     - cross-level skew 25.7 ps, chains within 1% of the mean
+   * - handoff-sdc-timers
+     - release 1.3's hand-off SDC check rebuilt by hand in both timers, on
+       the release-1.3 build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cause of the five misses found, 24 cases within 0.161 ps
+   * - release 1.4, all four configurations
+     - release run of ``00f5768``: ``SIGNOFF PASS`` at both levels of both
+       revisions, own checks, hand-off, endpoint and model checks passed;
+       top's DRC passed in a second draw
+     - +8.9 / +33.2 / +7.6 / +33.2
+     - 0
+     - +12.0 / +13.1 / +11.2 / +13.1
+     - 0 (partition 1,260 tracks over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 73.8 / 615.2 / 73.8 / 615.6 mW at 1.5 GHz, longest chain 1,003
