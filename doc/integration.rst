@@ -16,13 +16,12 @@ which ran ``clk`` at 1.35 GHz (740.7 ps).
 
 Figures measured on a layout name the layout or the run that made them.
 Release 1.4 is signed off by |release run|, which rebuilds every level from
-a clean checkout. Its sign-off runs of the partition in both revisions and
-of the top in revision 1, named |partition run|, |eco run| and |top run|,
+a clean checkout. Its sign-off runs of the partition and the top in both
+revisions, named |partition run|, |eco run|, |top run| and |eco top run|,
 gave ``SIGNOFF PASS``, and the figures below that name them are theirs. The
 flow's own figures of the release layout are read from the logs of that
-build. The revision-2 top's run (|eco top run|), the own checks and the
-hand-off checks of release 1.4 are recorded in the run record *Release 1.4:
-the release run*. Where a figure below is still release 1.3's, at
+build. Its own checks and hand-off checks are recorded in the run record
+*Release 1.4: the release run*. Where a figure below is still release 1.3's, at
 1.35 GHz, it says so. Those come from that release's run of commit
 ``9c9e932`` (run record *Release 1.3: the release run*).
 
@@ -124,8 +123,7 @@ absolute delays, the same at 1.5 GHz and at 1.35 GHz (see `Timing at
 
 Sign-off's ``sdc`` and ``constrained`` checks must pass at both levels, and no
 worst slack may be negative in either mode at SS, TT or FF. The worst
-slacks of release 1.4 at 1.5 GHz are below. The revision-2 top's are in the
-run record *Release 1.4: the release run*.
+slacks of release 1.4 at 1.5 GHz are below.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +144,11 @@ run record *Release 1.4: the release run*.
      - +4,252.1 ps
      - 18,304
    * - |top run|
+     - +33.2 ps
+     - +13.1 ps
+     - +5,266.1 ps
+     - 34,740
+   * - |eco top run|
      - +33.2 ps
      - +13.1 ps
      - +5,266.1 ps
@@ -177,39 +180,38 @@ A reference pin in the file would be evaluated at each corner, but timers
 read a reference pin differently (see the notes in ``tools/``), and one
 such file for each mode missed sign-off's slack by up to 25 ps. The means
 move with the layout, so take them from the files of your release.
-Release 1.4's files and their means are written by its release run (run
-record *Release 1.4: the release run*). The means below are release 1.3's,
-at 1.35 GHz and the same in both modes, and do not hold for release 1.4's
-layout.
+The means below are those of |release run|, the same in both modes. They
+lie higher than release 1.3's at 1.35 GHz (182.62 ps for the partition and
+366.56 ps for the top's ``clk`` at SS).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and revision, release 1.3 at 1.35 GHz
+   * - Level and revision, release 1.4
      - Clock
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``depth_partition``, revision 1
      - ``clk``
-     - 182.62
-     - 134.51
-     - 107.66
+     - 197.29
+     - 146.03
+     - 117.00
    * - ``depth_partition``, revision 2
      - ``clk``
-     - 182.63
-     - 134.51
-     - 107.64
+     - 198.86
+     - 147.05
+     - 117.83
    * - ``kilim_dpu``, both revisions
      - ``clk``
-     - 366.56
-     - 287.36
-     - 241.96
+     - 381.66
+     - 299.25
+     - 252.75
    * - ``kilim_dpu``, both revisions
      - ``reg_clk``
-     - 131.27
-     - 99.76
-     - 82.12
+     - 128.02
+     - 97.92
+     - 80.69
 
 The token 50 ps budget on the top's test ports in ``func`` is smaller than
 the spread between the reference register's early and late arrival, so those
@@ -240,16 +242,15 @@ below sign-off's, because it added delay where one net drives two inputs
 of a cell.
 With the present setting all 24 cases agree within 0.161 ps on that build
 (run record *Hand-off SDC check: the router's timer against sign-off's*).
-Release 1.4's cases are in the run record *Release 1.4: the release run*.
-``make handoff-sdc-endpoints``
+In |release run|, at 1.5 GHz, all 24 cases pass, with no unconstrained
+endpoint, and the largest difference is 0.297 ps (the top's worst setup in
+``scan_shift`` at TT). ``make handoff-sdc-endpoints``
 times every endpoint of the same netlist and SPEF twice in sign-off's timer,
 under the hand-off file and under the project's constraints as sign-off
 reads them, in both modes at SS, TT and FF. Every endpoint's setup and hold
 slack must agree within 1 ps, an endpoint that only one of them times fails,
 and the hand-off file's worst slacks must be sign-off's own run's within
-1 ps. Its largest differences on the release-1.3 build, at 1.35 GHz, are
-given in `Timing views`_, and release 1.4's are in the run record *Release
-1.4: the release run*.
+1 ps. Its largest differences are given in `Timing views`_.
 
 Timing views
 ~~~~~~~~~~~~
@@ -312,33 +313,33 @@ differs by more than 2 ps. ``make model-check-edit`` shows it failing on a
 copy of the partition's SS view with one clock-to-output arc of
 ``bin_valid`` 5 ps longer.
 
-On the release-1.3 run's build at 1.35 GHz (the checks of ``a71a9a1``)
-every case passed. The largest difference of each level and corner, over
-both revisions and both modes, was as below (view less netlist). Release
-1.4's results are in the run record *Release 1.4: the release run*.
+In |release run| every case passed. The largest difference of each level
+and corner, over both revisions and both modes, was as below (view less
+netlist).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, release 1.3 at 1.35 GHz
+   * - Level, release 1.4
      - SS
      - TT
      - FF
    * - ``depth_partition``
-     - -1.545 ps, ``bin_data[39]`` setup
-     - -1.173 ps, ``fw_twiddle[1]`` setup
-     - -1.131 ps, ``fw_twiddle[55]`` setup
+     - -1.608 ps, ``fw_twiddle[2]`` setup (revision 2)
+     - -1.249 ps, ``bin_data[68]`` setup (revision 2)
+     - -1.201 ps, ``fw_twiddle[14]`` setup (revision 2)
    * - ``kilim_dpu``
-     - -1.263 ps, ``scan_out[28]`` hold
-     - -0.662 ps, ``scan_out[25]`` hold
-     - -0.617 ps, ``scan_out[28]`` hold
+     - -1.141 ps, ``scan_out[19]`` hold
+     - -0.592 ps, ``scan_out[6]`` hold
+     - -0.547 ps, ``scan_out[6]`` hold
 
-On the same build the endpoint check of the hand-off SDC compared 18,098
-endpoint slacks of the partition (18,102 in revision 2) and 34,269 of the top
-in each case, and the largest difference in any of its 24 cases was
+In the same run the endpoint check of the hand-off SDC compared 18,300
+endpoint slacks of the partition (18,304 in revision 2) and 34,729 of the
+top in each case, and the largest difference in any of its 24 cases was
 0.001 ps, both between the two sessions and from sign-off's worst slacks.
-Release 1.4's sign-off runs time the endpoints given in `Timing at the
-ports`_.
+Release 1.3's run at 1.35 GHz had given at most 1.545 ps in the model
+check and 0.001 ps in the endpoint check (run record *Release 1.3: the
+release run*).
 
 Timing at 1.35 GHz
 ~~~~~~~~~~~~~~~~~~
@@ -432,10 +433,10 @@ The figures below are at the slow corner.
      - |release run|, final stage
    * - ``clk`` registers in the flat timing of both levels
      - partitions 394.7 to 420.4 ps, top 399.4 to 420.2 ps
-     - ``make targets`` on the working build of the same layout
+     - |release run|, own check ``targets``
    * - Skew across both levels, earliest to latest ``clk`` register
      - 25.7 ps, against the project's own bound of 30 ps
-     - ``make targets`` on the working build of the same layout
+     - |release run|, own check ``targets``
    * - Insertion delay from the ``reg_clk`` pin to its 214 registers
      - 131.5 ps least, 136.9 ps mean, 138.8 ps most (spread 7.3 ps)
      - |release run|, final stage
@@ -448,12 +449,10 @@ depth-frame writer to the east. Any difference from that comes out of the
 budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
-parasitics of both, must pass in both modes. On the working build, whose
-final layouts are those of |release run| by sha256, it passes in both
-modes, with setup +18.9 ps at the slow corner and hold +12.7 ps at the fast
-corner in ``func`` (run record speed-grade-03). The release run's own
-checks repeat the flat timing and the skew across the levels, and their
-results are in the run record *Release 1.4: the release run*.
+parasitics of both, must pass in both modes. In |release run| the own check
+``flat-timing`` passes in both modes, with setup +18.9 ps at the slow corner
+and hold +12.7 ps at the fast corner in ``func``, and +5,260.8 ps setup in
+``scan_shift``.
 
 Latency
 -------
@@ -947,7 +946,7 @@ sample register, so that forwarding, write-back and emission need no change
      - 73.81 mW (|eco run|)
    * - Block power, bench workload
      - 615.2 mW (|top run|)
-     - in the run record *Release 1.4: the release run* (|eco top run|)
+     - 615.6 mW (|eco top run|)
 
 What was run and what was not
 -----------------------------
@@ -956,9 +955,9 @@ Release 1.4 is signed off by |release run|, which runs ``make signoff`` in a
 clean checkout under the locked limits, with ``clk`` at 0.6666 ns and the
 per-macro power of 2.78 mW and 1.34 mW. It rebuilds every level, runs full
 sign-off of all four configurations and the own checks of both revisions,
-writes the hand-off and runs the hand-off checks. The results known so far
-are below. The rest is recorded in the run record *Release 1.4: the
-release run*.
+writes the hand-off and runs the hand-off checks. Every one of them passed,
+and the run ended with ``signoff: every run passed``. The run record
+*Release 1.4: the release run* gives each result.
 
 .. list-table::
    :header-rows: 1
@@ -971,13 +970,14 @@ release run*.
      - passed, 30 checks (|eco run|)
    * - Top, full sign-off
      - passed, 29 checks (|top run|)
-     - in the run record (|eco top run|)
+     - passed, 30 checks (|eco top run|)
 
 A second DRC draw of the top on 368 other windows (``signoff run --only
 drc --seed 2``) passed all three items.
 
-The release run also makes the runs below, each against the rule given in
-the sections above, and their results are in the same run record:
+The release run also made the runs below, each against the rule given in
+the sections above, and each passed; their results are in the same run
+record:
 
 - the benches of both revisions, with the internal checks, the memory clock
   check, the twiddle fill and readiness check against 1,024 and 2,048
@@ -1036,7 +1036,7 @@ The following was not run or not checked in release 1.4:
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |release run| replace:: the release-1.4 run of ``2e12c32``
+.. |release run| replace:: the release-1.4 run of ``00f5768``
 .. |top run| replace:: release-1.4 run, kilim_dpu
 .. |partition run| replace:: release-1.4 run, depth_partition
 .. |eco run| replace:: release-1.4 run, depth_partition_rev2

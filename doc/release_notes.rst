@@ -3,9 +3,99 @@ Kilim-DPU release notes
 
 Every release of Kilim-DPU was signed off by a release run, which rebuilt
 each level of one commit from an empty build folder and ran the sign-off
-command once a configuration. Release 1.4, which moves the core clock to
-1.5 GHz (0.6666 ns), is in progress, and release 1.3 is the latest release
-signed off.
+command once a configuration. Release 1.4, at 1.5 GHz (0.6666 ns), is the
+latest.
+
+Release 1.4
+-----------
+
+Release 1.4 closes the same block at a 1.5 GHz grade: ``clk`` runs at
+0.6666 ns in ``func``, and the locked limits changed only in that period and
+in the per-macro power that sign-off adds (2.78 mW a 128x64 macro and
+1.34 mW the 256x32, scaled from 2.5 and 1.2 mW by the clock). The function,
+the latency of 11 cycles, the ports and their positions, the outline, the
+partition's macro positions, the register port, the scan ports and the
+rules of the revision-2 ECO are release 1.3's. At 1.35 GHz every setup
+check against a ``clk`` edge gains 74.1 ps and no hold check moves, so the
+release's timing covers both grades; that grade was not run separately.
+
+- The RTL was retimed inside the 11-cycle pipeline, one change at a time,
+  each against the path that it fixes (README, section RTL freeze, and run
+  records speed-grade-01 and speed-grade-02). The background memory is read
+  a cycle earlier from the ``dl_*`` ports and its word registered, each bin
+  memory's enables are registers beside its clock gates, the partition
+  registers its strap ``side``, and the twiddle engine stages each
+  multiply's operands outside its digit loop. A frame group's fill grew from
+  662 to 754 cycles and readiness after a load from 1,354 to 1,538 cycles,
+  against the interface's 1,024 and 2,048.
+- Synthesis reads SLVT cells beside LVT, with a leakage price on the SLVT
+  twins, so that the partition keeps the frozen outline's 62% (62.5%).
+  Placement repairs to a 25 ps margin, the clock stage to 15 ps, and the
+  registers where the revision-2 ECO lands keep 30 ps more. The partition's
+  tree is built under a skew bound of 12 ps, and the top balances the
+  middles of both levels' register spreads (run record speed-grade-03).
+- The revision-2 ECO buffers an added register's data at the old net's
+  driver and puts back start cells that repair shifted, so it adds 109
+  cells and moves none.
+- The top's chains hold every ``clk`` chain within 1% of the mean: 1,002
+  flip-flops in chains 0 to 31 (1,003 in revision 2 for chains 0, 4 and so
+  on to 28) and 999 to 1,000 in chains 32 to 34.
+- The hand-off SDC check's timer reads a cell's arcs as sign-off's timer
+  does, so release 1.3's five listed misses are gone, and it runs at SS, TT
+  and FF (run record *Hand-off SDC check: the router's timer against
+  sign-off's*).
+- The bench's own runs gained the twiddle fill check, the background clear
+  check and the multiplier hold check, each seen failing on a bad input.
+
+A first release run, of ``2e12c32``, passed its four sign-off runs, its
+own checks and its first hand-off checks, and was cut off by the machine's
+shutdown during the model check, with its build. The release run was made
+again, of ``00f5768``, which differs from ``2e12c32`` in documents, records
+and pictures only. It rebuilt every level from an empty build folder, ran
+the sign-off command once a configuration, then the own checks of both
+revisions, and wrote the hand-off and ran its checks, in 3 hours and 4
+minutes, and ended with ``signoff: every run passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS, hold at FF (ps), func
+     - Power (mW), release 1.3 and 1.4
+   * - ``depth_partition``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +8.9, +12.0
+     - 65.8, 73.8
+   * - ``kilim_dpu``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +33.2, +13.1
+     - 549.3, 615.2
+   * - ``depth_partition_rev2``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - +7.6, +11.2
+     - 65.8, 73.8
+   * - ``kilim_dpu_rev2``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - +33.2, +13.1
+     - 549.7, 615.6
+
+``signoff/pending`` was empty, and every own check passed: flat timing
++18.9 ps setup and +12.7 ps hold, the skew across the levels 25.7 ps, the
+top's drop with the partition's own 1.52% VDD and 1.92% VSS, scan shift
+from the listings in both revisions. The hand-off SDC check agreed with
+sign-off within 0.297 ps in all 24 cases, the endpoint check within
+0.001 ps, and the model check within 1.608 ps; each edit target failed its
+edited input, as it must. Power rose with the clock (73.8 mW a partition,
+615.2 mW the block, within 80 and 680 mW). A second DRC draw of the top
+passed, and CI passed from a clean clone of ``00f5768`` in 19 minutes.
+``runs/release-1.4.rst`` gives the record with a generated
+before-and-after table against release 1.3.
+
+The figures of the README come from the release run of ``00f5768``. The
+commits after it change documents and records only. The tag ``v1.4`` marks
+the last commit of release 1.4 (see the README, section Releases).
+
 
 Release 1.3
 -----------

@@ -415,8 +415,8 @@ tree. At the top, each partition chain is followed by a segment of the top's
 ``clk`` flip-flops, from the partition's ``scan_out[k]`` to the top's
 ``scan_out[4p+k]``, so that the 35 ``clk`` chains are of about equal length.
 The partitions' ``scan_in`` pins stay wired to the top's ports as in the
-RTL. Each of the partition's four chains holds 902 flip-flops in revision 1
-(the layout at commit ``e1439d1``).
+RTL. The partition's four chains hold 902, 902, 902 and 903 flip-flops in
+revision 1 (release-1.4 run).
 
 Size
 ----
@@ -458,12 +458,13 @@ the four row copies of the stream are the bulk of the top's registers.
 At 1.5 GHz, LVT cells alone grew the partition by 2%, past the frozen
 outline's 62% utilization. Synthesis therefore reads the slow corner's SLVT
 cells beside LVT, with a leakage price on the SLVT twins. The partition then
-comes to 23,744 cells, 3,608 of them registers, and 8,088 um2 with its
-macros, and the top's own logic to 22,215 cells, 6,405 of them registers
-(both from the layout at commit ``e1439d1``). The block thus holds 212,167
-cells and 35,269 registers. The partition's 49 registers beyond the table's
-figure are the 32 memory enable registers and the 32-bit ``ram_word``, less
-the 15-bit ``base_high`` that ``ram_word`` replaced. The top's 115 are the
+comes to 23,864 cells, 3,609 of them registers, and 8,094 um2 with its
+macros, and
+the top's own logic to 22,318 cells, 6,405 of them registers (synthesis in
+the release-1.4 run). The block thus holds 213,230 cells and 35,277
+registers. The partition's 50 registers beyond the table's figure are the
+32 memory enable registers, the 32-bit ``ram_word`` less the 15-bit
+``base_high`` that it replaced, and the copy of the strap ``side``. The top's 115 are the
 twiddle engine's staged operands and step count, its start flag, its 3a
 register and its registered digit selects.
 
@@ -478,8 +479,8 @@ channel between them and a row margin, give a core 72.6 um tall. The width
 followed from the area at RTL freeze: 8,220 um2 at 62% needed a core of
 182.6 um, and the outline is 183.7 x 73.7 um. The outline is fixed since
 then, and the floorplan stage fails if a netlist's utilization in it is more
-than half a point from 62%. The release-1.4 netlist gives 62.4% (the layout
-at commit ``e1439d1``). The macros keep the positions that the frozen
+than half a point from 62%. The release-1.4 netlist gives 62.5%
+(release-1.4 run). The macros keep the positions that the frozen
 outline's column widths give, whatever registers are added, because the
 supply vias at their pin edges are cleared for those positions. The widths
 drawn from the current register areas are only reported. The memories' gates
@@ -528,9 +529,9 @@ drives a buffer in each of the two channels that hold the pins, and each of
 these drives the two partitions facing it. The top's register tree hangs the
 trunks from its root and is balanced against the partitions' insertion
 delay as their timing views give it. The partition's slow view session also
-writes the mean clock latency of its registers (227.9 ps in the layout at
-commit ``e1439d1``, with 25 ps of slew at the pin, on the parasitics that
-sign-off extracts), which the top's clock reports use. Each level's clock root buffer, like the first buffer of each
+writes the mean clock latency of its registers (203.2 ps at SS in the
+release-1.4 run, on the parasitics that sign-off extracts), which the top's
+clock reports use. Each level's clock root buffer, like the first buffer of each
 input, sits at its pin.
 
 Power
