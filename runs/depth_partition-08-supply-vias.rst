@@ -1,5 +1,5 @@
 depth_partition-08: supply vias at the memories, and the abstract's pin shapes
-============================================================================
+==============================================================================
 
 The top's second sign-off (kilim_dpu-06) found two DRC rules broken inside
 the partitions, in windows that the partition's own runs had not drawn. A

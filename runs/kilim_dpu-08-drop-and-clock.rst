@@ -1,5 +1,5 @@
 kilim_dpu-08: static drop through the partition's abstract, and the clock across the levels
-==========================================================================================
+===========================================================================================
 
 The top was rebuilt from the floorplan at commit ``3fbfae2`` on the layout
 of depth_partition-08, with two changes: the partition's abstract gives its
