@@ -278,6 +278,14 @@ from 17:59:39 to 18:43:14 UTC, beside the release run:
 The first release run's draw with ``--seed 2`` had also passed all three
 items.
 
+Layout pictures
+---------------
+
+``make doc-images`` in the release checkout, on its build, drew the four
+pictures in ``doc/images/`` again. Each is pixel for pixel the committed
+one (``compare -metric AE`` gives 0 differing pixels); only the files'
+metadata differ, so the committed pictures stand.
+
 The lock and release 1.3
 ------------------------
 
