@@ -308,6 +308,10 @@ and only ``PATH`` and ``HOME`` set, stopped in synthesis, which could not
 read the kit's Liberty without the machine's ``FLOW_HOME``; CI keeps the
 machine's environment, so that try is not a run of CI.
 
+After the documents and records were brought to the release run, ``.ci/run``
+ran again the same way in a clean clone of ``281f079``, on its own, from
+21:36:59 to 21:58:04 UTC (21 minutes), and passed (``ci: done``, exit 0).
+
 What was not checked
 --------------------
 
