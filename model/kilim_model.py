@@ -144,6 +144,7 @@ class Window:
     lanes: list = field(default_factory=list)
     frames: list = field(default_factory=list)
     broken: bool = False
+    uncertain: bool = False
 
 
 class KilimModel:
@@ -175,6 +176,7 @@ class KilimModel:
         self.pending = {}
         self.taint_from = 0
         self.taint_until = -1
+        self.uncertain_until = -1
         self.in_reset = False
         self.refusals = []
         self.accepted_bursts = 0
@@ -206,10 +208,25 @@ class KilimModel:
         self.status.config_lost = 0
         self.ready = True
         self.armed = config.groups == 1
+        self.prev_start = 0
         self.window = None
         self.current_group = 0
         self.next_filled_at = -(1 << 40)
         self.last_swap = None
+
+    def apply_within(self, config, until_cycle):
+        """The core loads a one-group configuration and turns ready at an
+        unknown cycle from now to until_cycle, while bursts stream.
+
+        A window that opens before until_cycle may be accepted or dropped, so
+        its east word is optional and its pixels lose their known background.
+        """
+        if config.groups != 1:
+            raise ValueError("only a one-group sweep turns ready in mid-stream")
+        window = self.window
+        self.apply(config)
+        self.window = window
+        self.uncertain_until = until_cycle
 
     def apply_request(self, from_cycle, until_cycle):
         """The core sees an apply request at an unknown cycle in a range.
@@ -252,8 +269,10 @@ class KilimModel:
         self.in_reset = False
 
         if self.window is None:
-            if inputs.valid:
+            if inputs.valid and inputs.frame % 4 == 0:
                 self.open_window(inputs)
+            elif inputs.valid:
+                self.stray_cycle()
         else:
             self.continue_window(inputs)
 
@@ -264,8 +283,15 @@ class KilimModel:
     def open_window(self, inputs):
         passed = self.first_cycle_checks(inputs)
         self.prev_start = inputs.start
-        self.window = Window(first=inputs, start_cycle=self.cycle, passed=passed)
+        self.window = Window(first=inputs, start_cycle=self.cycle, passed=passed,
+                             uncertain=self.cycle < self.uncertain_until)
         self.window.lanes.append(inputs)
+
+    def stray_cycle(self):
+        if self.cycle < self.uncertain_until:
+            raise ValueError("a cycle outside any burst while readiness is uncertain")
+        if self.ready and (self.config.groups == 1 or self.armed):
+            self.status.burst_error = 1
 
     def first_cycle_checks(self, inputs):
         if not self.ready:
@@ -284,7 +310,7 @@ class KilimModel:
             return False
 
         # first-cycle tags
-        if inputs.frame % 4 != 0 or inputs.start != int(inputs.frame < 4):
+        if inputs.start != int(inputs.frame < 4):
             self.status.burst_error = 1
             return False
 
@@ -324,7 +350,7 @@ class KilimModel:
         if window.broken:
             self.status.burst_error = 1
             return
-        tainted = self.taint_until >= 0 and window.start_cycle + 3 >= self.taint_from
+        tainted = window.uncertain or (self.taint_until >= 0 and window.start_cycle + 3 >= self.taint_from)
         self.accept(window, tainted)
 
     # processing of an accepted burst

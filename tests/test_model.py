@@ -182,6 +182,32 @@ class FramingTest(unittest.TestCase):
         self.assertEqual(model.current_group, 1)
         self.assertEqual(model.accepted_bursts, 2)
 
+    def test_sweep_after_apply_opens(self):
+        print("first sweep after an apply that met frame group 0")
+        model = self.ready_model(Config(sweep_frames=8, c1=0))
+        samples = [[1, 2, 3, 4]] * 4
+        run(model, burst(3, 0, samples))
+        self.assertEqual(model.prev_start, 1)
+        model.apply(Config(sweep_frames=8, c1=0))
+        words = run(model, burst(0, 0, samples) + burst(0, 4, samples))
+        self.assertEqual([word.pixel for word in words.values()], [0])
+        self.assertEqual(model.status_word() & 0x707, 0x5)
+
+    def test_framing_found_without_idle(self):
+        print("stream picked up in the third cycle of a burst, no idle cycle")
+        model = self.ready_model()
+        samples = [[1, 2, 3, 4]] * 4
+        stream = burst(0, 0, samples)[2:] + burst(1, 0, samples) + burst(2, 0, samples)
+        words = run(model, stream)
+        self.assertEqual([word.pixel for word in words.values()], [1, 2])
+        self.assertEqual(model.status.burst_error, 1)
+
+        # a stray cycle while the core is not ready sets nothing
+        model.go_not_ready()
+        model.status.burst_error = 0
+        run(model, burst(0, 0, samples)[1:])
+        self.assertEqual(model.status.burst_error, 0)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -87,7 +87,10 @@ module register_block
   logic cancel;
   logic hold;
   logic reset_hold;
+  logic ack_fallen;
+  logic config_lost_seen;
 
+  assign config_lost_seen = flags[1];
   assign serve = !reset && reg_req && !reg_ack;
   assign write = serve && reg_we;
   assign staging_write = write && !apply_pending;
@@ -158,19 +161,30 @@ module register_block
   end
 
   // Run the request side of the apply handshake
+  // A core reset clears the acknowledge and sets CONFIG_LOST on one clk edge,
+  // and a reset of 16 clk cycles can pass between two reg_clk edges unseen.
+  // So the port waits a cycle after the acknowledge has fallen and asks again
+  // when it sees CONFIG_LOST, with the staging registers still frozen.
   always_ff @(posedge reg_clk) begin
     if (cancel || (reset && !apply_pending)) begin
       apply_request <= 1'b0;
       apply_pending <= 1'b0;
+      ack_fallen <= 1'b0;
     end else if (apply_write) begin
       apply_request <= 1'b1;
       apply_pending <= 1'b1;
+      ack_fallen <= 1'b0;
     end else begin
+      ack_fallen <= apply_pending && !apply_request && !ack_seen && !ack_fallen;
       if (apply_request && ack_seen) begin
         apply_request <= 1'b0;
       end
-      if (apply_pending && !apply_request && !ack_seen) begin
-        apply_pending <= 1'b0;
+      if (ack_fallen && !ack_seen) begin
+        if (config_lost_seen) begin
+          apply_request <= 1'b1;
+        end else begin
+          apply_pending <= 1'b0;
+        end
       end
     end
   end

@@ -109,6 +109,7 @@ module stream_input
 
   logic [GROUP_BITS-1:0] s1_group;
   logic first;
+  logic stray;
   logic opens_sweep;
   logic single_group;
   logic pixel_zero;
@@ -123,7 +124,10 @@ module stream_input
   logic [GROUP_BITS-1:0] group_after_next;
 
   assign s1_group = s1_frame[FRAME_BITS-1:2];
-  assign first = s1_valid && !window_open;
+  // Open a window only on a frame that starts a burst, so that the framing
+  // finds the burst boundary again in a stream without idle cycles.
+  assign first = s1_valid && !window_open && (s1_frame[1:0] == 2'd0);
+  assign stray = s1_valid && !window_open && (s1_frame[1:0] != 2'd0);
 
   // First-cycle checks in their order
   // With one frame group a sweep every burst starts from zero and emits, so
@@ -132,7 +136,7 @@ module stream_input
   assign opens_sweep = s1_sweep_start && !prev_start && !single_group;
   assign pixel_zero = s1_pixel == '0;
   assign armed_now = single_group || (opens_sweep ? pixel_zero : armed);
-  assign tags_good = (s1_frame[1:0] == 2'd0) && (s1_sweep_start == (s1_group == '0));
+  assign tags_good = s1_sweep_start == (s1_group == '0);
   assign hit_current = s1_group == current_group;
   assign hit_next = (s1_group == next_group) && next_filled;
   assign passed = ready && armed_now && tags_good && (hit_current || hit_next);
@@ -186,6 +190,8 @@ module stream_input
   end
 
   // Arm on a sweep that opens with pixel group 0
+  // A load forgets the last window's start tag, so that the first window of
+  // frame group 0 after an apply opens a sweep as it does after a reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       prev_start <= 1'b0;
@@ -193,6 +199,8 @@ module stream_input
     end else begin
       if (first) begin
         prev_start <= s1_sweep_start;
+      end else if (load) begin
+        prev_start <= 1'b0;
       end
       if (!ready) begin
         armed <= 1'b0;
@@ -235,6 +243,7 @@ module stream_input
   always_comb begin
     sweep_order = first && ready && opens_sweep && !pixel_zero;
     burst_error = (first && ready && armed_now && !tags_good)
+               || (stray && ready && (single_group || armed))
                || (window_end && window_passed && (window_broken || cycle_broken));
     table_miss = first && ready && armed_now && tags_good && !(hit_current || hit_next);
   end
