@@ -49,6 +49,19 @@ for {set copy 0} {$copy < 8} {incr copy} {
 set clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc constraints/kilim_dpu.$mode.sdc
 
+# Derate the memories as the partition's constraints do
+# The top's constraints hold no memory, so the flat session adds the memories' 10% itself.
+set memory_instances [get_cells -hierarchical -filter "ref_name =~ fakeregfile_128x64 || ref_name =~ fakeram7_256x32"]
+if {[llength $memory_instances] != 136} {
+    puts "flat: found [llength $memory_instances] memories, not 136"
+    puts "flat: $mode $corner FAIL"
+    exit 1
+}
+set memory_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late 1.10 -cell_delay $memory_cells
+puts "flat: [llength $memory_instances] memories derated by 10%"
+
 # Report the worst paths
 set report $check_dir/$mode.$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $report
@@ -74,6 +87,18 @@ if {$clock_tree_built} {
     }
     close $channel
 }
+
+# Report the worst paths out of and into the memories
+foreach {direction option} {from -from into -to} {
+    set slacks {}
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths $option $memory_instances -path_delay $delay] 0]
+        lappend slacks [get_property $path slack]
+    }
+    puts [format "flat: %s %s paths %s the memories setup %.1f ps, hold %.1f ps" $mode $corner $direction {*}$slacks]
+}
+report_checks -path_delay max -from $memory_instances >> $report
+report_checks -path_delay max -to $memory_instances >> $report
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
