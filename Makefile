@@ -353,6 +353,12 @@ reset-xcheck:
 		--top $(TOP_DIR)/1_synth.v --partition $(PART_DIR)/1_synth.v \
 		&& echo "reset-xcheck: PASS" || { echo "reset-xcheck: FAIL"; exit 1; }
 
+# Sweep a core reset over the apply handshake, reg_clk from 100 down to 17.6 MHz
+.PHONY: apply-reset-sweep
+apply-reset-sweep:
+	@CHECK_THREADS=$(CHECK_THREADS) scripts/apply_reset_sweep.sh --simulator "$(CHECK_SIM)" \
+		--work $(CHECK_DIR)/apply_reset 10 23.3 30 56.8
+
 # Time the top with all eight partitions flat, in both modes at SS and FF
 flat-timing: layout-netlists
 	@status=0; propagated=1; \
@@ -421,7 +427,8 @@ boundary-cuts: $(TOP_DIR)/final.gds
 	@mkdir -p $(CHECK_DIR)
 	@$(call boundary_cuts,$(TOP_DIR)/final.gds,boundary-cuts)
 
-own-checks: bench bench-fill-edit equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets boundary-cuts
+own-checks: bench bench-fill-edit apply-reset-sweep equiv-partition equiv-top scan-shift reset-xcheck flat-timing targets \
+	boundary-cuts
 
 # Revision 2
 include eco/rules.mk
