@@ -64,6 +64,9 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=handshake",
       "+test=sat",
+      "+test=rearm",
+      "+test=apply_reset",
+      "+test=reframe",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

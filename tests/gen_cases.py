@@ -2,6 +2,7 @@
 """Bench case generator"""
 
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -38,6 +39,11 @@ JUDGE_NONE, JUDGE_ZERO, JUDGE_STRICT = 0, 1, 2
 # line at which the write starts (one reg_clk cycle and a half, the
 # synchronizer and a few cycles of logic)
 APPLY_SEEN_CYCLES = 64
+
+# apply after a core reset, in clk cycles
+RESET_ANSWER_CYCLES = 260
+LOAD_CYCLES = 16
+READY_CYCLES = 2048
 
 POLL_LIMIT = 400
 UNKNOWN_GAP = 1 << 20
@@ -223,7 +229,10 @@ class Run:
             accepted_before = self.models[1].accepted_bursts
             for revision, model in self.models.items():
                 out = model.step(inputs)
-                if out is not None:
+
+                # The bench never compares an optional word on a line that it
+                # does not judge strictly, so such a word is left out.
+                if out is not None and (line["mode"] == JUDGE_STRICT or not out.optional):
                     self.events[revision].append((index, out))
             line = dict(line)
             if self.models[1].accepted_bursts != accepted_before:
@@ -1025,6 +1034,159 @@ def random_stream(run, seed):
         run.status()
 
 
+def rearm(run):
+    start(run)
+    rng = run.rng
+    everything = lambda group: [0] + rng.sample(range(1, 512), 511) if group == 0 else rng.sample(range(512), 512)
+
+    run.say("one-group sweeps, then an apply of a four-group sweep")
+    run.random_config(4)
+    run.apply_and_wait()
+    segment = run.segment()
+    for _ in range(32):
+        segment.burst(rng.randrange(512), 0)
+    run.play(segment)
+    run.status()
+    run.write(SWEEP_FRAMES, 16)
+    run.apply_and_wait()
+    run.status()
+
+    run.say("first sweep after the apply")
+    segment = run.segment()
+    for group in range(4):
+        for pixel in range(8):
+            segment.burst(pixel, group)
+        if group < 3:
+            segment.idle(1030 - 32)
+    run.play(segment)
+    run.status()
+
+    run.say("readout stopped in frame group 0, then an apply")
+    segment = run.segment()
+    padded_group(segment, 0, [0] + rng.sample(range(1, 512), 40))
+    run.play(segment)
+    run.status()
+    run.random_config(12)
+    run.apply_and_wait()
+    run.status()
+    segment = run.segment()
+    run.sweep(segment, 3, pixel_order=subset(rng, 40))
+    run.play(segment)
+    run.status()
+
+    # The core loads in the last frame group and turns ready inside the next
+    # frame group 0, about 1,000 cycles into it. The windows before READY
+    # have set prev_start again, so the rest of the group must be dropped
+    # without SWEEP_ORDER. Frame group 1 follows so that the stream ends on a
+    # low start tag, because the model's apply clears prev_start.
+    run.say("apply late in a sweep, READY inside the next frame group 0")
+    segment = run.segment()
+    for group in range(3):
+        for index, pixel in enumerate(everything(group)):
+            if group == 2 and index == 384:
+                segment.mark("apply")
+                segment.hook(lambda model, line: model.apply_request(model.cycle, model.cycle + APPLY_SEEN_CYCLES))
+            segment.burst(pixel, group)
+    for group in range(2):
+        for pixel in everything(group):
+            segment.burst(pixel, group)
+    run.play(segment, during=[("wait_line", "apply"), ("write", CONTROL, 1)])
+    run.wait_ready()
+    run.status()
+
+    run.say("full sweep after the apply")
+    segment = run.segment()
+    run.sweep(segment, 3, pixel_order=everything)
+    run.play(segment)
+    run.status()
+
+
+def apply_reset(run):
+    start(run)
+    rng = run.rng
+    run.random_config(4)
+    run.apply_and_wait()
+    run.status()
+
+    # With seed 1 the write takes effect about 22 lines after the mark, the
+    # core loads at line 39, the port takes the acknowledge at line 67 and
+    # lowers the request at line 82. A reset that falls by line 76 therefore
+    # always starts before the core can end the handshake. Poll for READY
+    # instead of recover(), which would apply again and hide a lost apply.
+    run.say("core reset swept over the apply handshake")
+    for delay in list(range(0, 44, 2)) + list(range(44, 77)):
+        run.random_config(4)
+        frozen = dict(run.staging)
+        segment = run.segment()
+        segment.mark("write")
+        segment.idle(delay)
+        segment.reset(16)
+        segment.idle(8)
+        run.play(segment, during=[("wait_line", "write"), ("write", CONTROL, 1)], tail=0)
+        run.read(STATUS, APPLY_PENDING, APPLY_PENDING)
+        run.wait_ready()
+        run.status()
+        for address in READ_MASKS:
+            run.read(address, frozen[address])
+
+        # Send pixel group 0 twice so that the words depend on BG_SHIFT too
+        segment = run.segment()
+        for pixel in (0, rng.randrange(1, 512), 0):
+            segment.burst(pixel, 0)
+        run.play(segment)
+
+
+def reframe(run):
+    start(run)
+    run.random_config(4)
+    run.apply_and_wait()
+    run.status()
+    pixels = itertools.cycle(range(512))
+
+    def readout(segment, count):
+        for _ in range(count):
+            segment.burst(next(pixels), 0)
+
+    # Every burst of a one-group sweep emits a word, and the bench holds at
+    # most 4,096 of them. Until the core is surely ready the lines are
+    # therefore judged for zeros only, and the optional words there are left
+    # out. READY comes about 1,060 cycles after the release, and the
+    # readout runs on for 5,600 cycles.
+    bound = max(RESET_ANSWER_CYCLES, APPLY_SEEN_CYCLES) + LOAD_CYCLES + READY_CYCLES + 64
+    for phase in range(4):
+        run.say(f"core reset released in cycle {phase} of a burst, readout at full rate")
+        config = Config.from_registers(run.staging)
+        segment = run.segment()
+        readout(segment, 32)
+        begin = len(segment) + phase
+        readout(segment, 5 if phase else 4)
+        for line in segment.lines[begin:begin + 16]:
+            line["rst_n"] = 0
+        segment.mark("apply")
+        segment.hook(lambda model, line: model.apply_within(config, model.cycle + bound))
+        readout(segment, 1400)
+        for line in segment.lines[segment.marks["apply"]:][:bound]:
+            line["mode"] = JUDGE_ZERO
+        run.play(segment, during=[("wait_line", "apply"), ("write", CONTROL, 1),
+                                  lambda run: run.op(OP_POLL, STATUS, READY, READY | APPLY_PENDING, POLL_LIMIT),
+                                  lambda run: run.say("READY seen")])
+        run.pending = None
+        run.status()
+
+    # The window that opens on a short burst takes the first cycle of the
+    # next burst, so both are lost, and the rest of the next burst are stray
+    # cycles.
+    run.say("short bursts in a full-rate readout")
+    segment = run.segment()
+    for length in (3, 2, 1):
+        readout(segment, 100)
+        readout(segment, 1)
+        del segment.lines[length - 4:]
+    readout(segment, 100)
+    run.play(segment)
+    run.status()
+
+
 RUNS = {
     "workload": (workload, 40),
     "order": (order, 80),
@@ -1032,6 +1194,9 @@ RUNS = {
     "reset": (resets, 60),
     "handshake": (handshake, 600),
     "sat": (saturation, 20),
+    "rearm": (rearm, 40),
+    "apply_reset": (apply_reset, 100),
+    "reframe": (reframe, 40),
 }
 
 
