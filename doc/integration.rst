@@ -870,7 +870,7 @@ synchronously (*Kilim-DPU interface*, section Resets).
      - the core, every partition and the core side of the apply handshake
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the register port and the status synchronizers
+     - the register port
 
 At power-up both resets must be asserted, and ``rst_n`` must be released no
 earlier than ``reg_rst_n``. If ``reg_rst_n`` is first sampled high on

@@ -169,7 +169,9 @@ The readout must send bursts in this order:
 - The first burst of frame group i+1 starts at least 1,024 cycles after the
   first burst of frame group i started. This is the twiddle engine's bound.
   With all 512 pixel groups sent back to back a frame group takes 2,048
-  cycles, so a full-rate readout meets it.
+  cycles, so a full-rate readout meets it. The bound holds within a sweep.
+  Frame group 0 of the next sweep may follow frame group G-1 at once.
+- Each pixel group comes at most once in a frame group.
 - ``smp_sweep_start`` is high on every cycle of the bursts of frame group 0,
   and low otherwise.
 
@@ -182,17 +184,23 @@ Burst framing
 ~~~~~~~~~~~~~
 
 The block frames the stream into windows of four cycles. When no window is
-open, a cycle with ``smp_valid`` high opens one, and it holds that cycle and
-the next three, whatever they carry. The next window can open in the cycle
-after. A window therefore never overlaps another, and burst starts are always
-at least four cycles apart.
+open, a cycle with ``smp_valid`` high and ``smp_frame`` a multiple of 4 opens
+one, and it holds that cycle and the next three, whatever they carry. The
+next window can open in the cycle after. A window therefore never overlaps
+another, and burst starts are always at least four cycles apart.
 
-A window is a good burst when its first cycle has ``smp_frame`` a multiple of
-4 and ``smp_sweep_start`` equal to (``smp_frame`` < 4), and each of its
-cycles k = 1, 2, 3 has ``smp_valid`` high, ``smp_pixel`` and
-``smp_sweep_start`` equal to those of the first cycle, and ``smp_frame`` equal
-to the first cycle's plus k. The samples and ``smp_sat`` of each cycle are
-taken as they are.
+A cycle with ``smp_valid`` high that comes while no window is open and whose
+``smp_frame`` is not a multiple of 4 opens no window. It is dropped, and it
+sets ``BURST_ERROR`` when the core is ready and armed (see `Acceptance and
+dropping`_). The framing therefore finds the first cycle of the next burst
+without an idle cycle, also when a core reset or a power-up cuts a burst in
+a stream at full rate.
+
+A window is a good burst when its first cycle has ``smp_sweep_start`` equal
+to (``smp_frame`` < 4), and each of its cycles k = 1, 2, 3 has ``smp_valid``
+high, ``smp_pixel`` and ``smp_sweep_start`` equal to those of the first
+cycle, and ``smp_frame`` equal to the first cycle's plus k. The samples and
+``smp_sat`` of each cycle are taken as they are.
 
 Acceptance and dropping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,17 +212,18 @@ in the window's first cycle, in this order:
 1. The core is not ready (see `Readiness`_). The window is dropped and no
    status bit is set.
 2. Sweep arming. Let ``prev_start`` be the ``smp_sweep_start`` of the previous
-   window's first cycle (0 after a core reset). A window whose first cycle has
-   ``smp_sweep_start`` high while ``prev_start`` is low opens a sweep. If it
-   opens a sweep, the core is armed when its ``smp_pixel`` is 0 and disarmed
-   otherwise, and a disarm sets ``SWEEP_ORDER``. While disarmed, every window
+   window's first cycle. Every window sets it, dropped or not, and a core
+   reset and the load of a configuration by an apply clear it to 0. A window
+   whose first cycle has ``smp_sweep_start`` high while ``prev_start`` is low
+   opens a sweep. If it opens a sweep, the core is armed when its
+   ``smp_pixel`` is 0 and disarmed otherwise, and a disarm sets
+   ``SWEEP_ORDER``. While disarmed, every window
    is dropped with no further status bit. The core is disarmed by a core reset
    and whenever it turns not ready. With ``SWEEP_FRAMES`` = 4 every burst
    starts from zero and emits, so no window opens a sweep and the core is
    armed whenever it is ready.
-3. First-cycle tags. A first cycle whose ``smp_frame`` is not a multiple of 4,
-   or whose ``smp_sweep_start`` differs from (``smp_frame`` < 4), drops the
-   window and sets ``BURST_ERROR``.
+3. First-cycle tag. A first cycle whose ``smp_sweep_start`` differs from
+   (``smp_frame`` < 4) drops the window and sets ``BURST_ERROR``.
 4. Twiddle tables. With c the current frame group and x the next one (c+1, or
    0 when c = G-1), the burst's frame group i = ``smp_frame``/4 must be c, or
    x with the next table filled. Otherwise the window is dropped and sets
@@ -228,9 +237,15 @@ A window that passes these checks is dropped at its end, and sets
 above. It is also dropped, with no status bit, when the core turns not ready
 while the window is open. Otherwise it is accepted.
 
+A valid cycle outside a window (see `Burst framing`_) sets ``BURST_ERROR``
+when the core is ready and armed, and nothing otherwise.
+
 After a core reset or an apply, the core therefore accepts nothing until a
 sweep opens with pixel group 0. Every pixel's first accepted burst is then one
-of frame group 0, which starts from zero.
+of frame group 0, which starts from zero. A readout that runs on through an
+apply sets no ``SWEEP_ORDER`` when ``READY`` comes inside frame group 0,
+because the windows between the load and ``READY`` set ``prev_start`` again.
+The rest of that sweep is dropped, and the next sweep is taken.
 
 Dealing
 -------
@@ -303,7 +318,9 @@ pixel P, each sample adds the product
 A zero sample gives a zero product, and 4,096 frames of products cannot
 overflow 32 bits. The accumulation starts from zero for a burst of frame group
 0 and from the bin's stored value otherwise. The stored value of a bin is the
-sum left by the last accepted burst of its pixel.
+sum left by the last accepted burst of its pixel. A core reset leaves the bin
+memories as they are. After power-up they hold no defined value until the
+pixel's first accepted burst of frame group 0.
 
 On the burst that holds frame ``SWEEP_FRAMES``-1 (frame group G-1), the bins
 are emitted and the stored value becomes zero. Each emitted part is
@@ -352,8 +369,9 @@ them until it samples ``reg_ack`` high. The block samples a request on edge t
 when ``reg_ack`` is low, performs it on that edge, and drives ``reg_ack`` high
 for the cycle after edge t, together with ``reg_rdata`` for a read. So a
 request is served one cycle after it is first sampled, and at most every
-second cycle. ``reg_rdata`` is zero in every cycle without ``reg_ack``. An
-unmapped address reads as zero, ignores writes and is acknowledged.
+second cycle. ``reg_rdata`` is zero in every cycle without ``reg_ack``. A
+write's acknowledge carries zero, and ``CONTROL`` reads as zero. An unmapped
+address reads as zero, ignores writes and is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +446,8 @@ which only an apply loads.
 late. After a core reset ``READY`` and ``ARMED`` are 0 and ``CONFIG_LOST`` is
 1. ``BURST_ERROR``, ``TABLE_MISS`` and ``SWEEP_ORDER`` are sticky; a core reset
 and each apply clear them. ``APPLY_PENDING`` is 1 from the write that requests
-an apply until the handshake has ended, including the acknowledge's return to
-low.
+an apply until the handshake has ended, that is until one ``reg_clk`` cycle
+after the port has seen the acknowledge return to low (see `Apply`_).
 
 Apply
 ~~~~~
@@ -437,12 +455,25 @@ Apply
 Writing 1 to ``CONTROL`` bit 0 raises a request to the core, which crosses by a
 four-phase handshake on two-flop synchronizers. On seeing the request the core
 turns not ready, drops any open window, and waits 16 cycles for its pipeline to
-empty. It then loads the staging registers, clears the sticky error flags and
-``CONFIG_LOST``, disarms, and acknowledges. The twiddle engine then fills the
-group-0 table and the table of group 1. After a core reset, the background
-memory is also cleared, which takes 256 cycles and runs at the same time. The
-core turns ready at most 2,048 ``clk`` cycles after it loads the configuration.
-``READY`` then shows in ``STATUS``.
+empty. The core sees the request on the third or fourth ``clk`` edge after the
+``reg_clk`` edge that samples the write, and drops every window whose fourth
+cycle is sampled at the west port on that edge or later. It then loads the
+staging registers, clears the sticky error flags and ``CONFIG_LOST``,
+disarms, and acknowledges. The twiddle engine then fills the group-0 table
+and the table of group 1. After a core reset, the background memory is
+cleared first, which takes 256 cycles. The core turns ready at most 2,048
+``clk`` cycles after it loads the configuration. ``READY`` then shows in
+``STATUS``.
+
+The port lowers the request on the ``reg_clk`` edge at which it sees the
+acknowledge, and the core lowers the acknowledge when it sees the request
+fall. One ``reg_clk`` cycle after the port has seen the acknowledge fall, it
+reads the core's ``CONFIG_LOST``. If the flag is clear, the apply ends and
+``APPLY_PENDING`` falls. If it is set, a core reset has cut the handshake,
+and the port raises the request again with the same frozen values. A core
+reset clears the acknowledge and sets ``CONFIG_LOST`` on the same ``clk``
+edge, so this holds also for a reset of 16 cycles that falls between two
+``reg_clk`` edges.
 
 From the write that requests an apply until ``APPLY_PENDING`` falls, the staging
 registers are frozen: writes to 0x02 to 0x0B and further apply requests are
@@ -489,8 +520,8 @@ resets synchronously. With ``test_mode`` high the synchronizers are bypassed.
      - every window is dropped; ``bin_valid`` is low and ``bin_*`` zero
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the register port and the status synchronizers; the staging registers
-       and the apply request unless an apply is pending
+     - the register port; the staging registers and the apply request unless
+       an apply is pending
      - ``reg_ack`` stays low and requests are not served
 
 At power-up both resets must be asserted, and ``rst_n`` must be released no
@@ -501,22 +532,33 @@ A reset of one domain alone leaves the other running. After a core reset
 alone, the staging registers still hold their values, the core shows
 ``CONFIG_LOST`` and is not ready until the next apply completes, and the
 background memory is cleared. An apply that was pending when the core reset
-started is answered after the reset ends. After a register-port reset alone the
-core keeps its configuration and goes on processing; only the staging
-registers return to their reset values, unless an apply was pending.
+started is answered after the reset ends, with the values frozen when it was
+requested. If the reset starts in the last cycles of the handshake, after the
+core has lowered its acknowledge, the apply may instead end with
+``CONFIG_LOST`` set, as after a reset that follows the apply, and you apply
+again. After a register-port reset alone the core keeps its configuration
+and goes on processing; only the staging registers return to their reset
+values, unless an apply was pending.
 
 A register-port reset that meets a pending apply keeps the staging registers
 for the whole length of the reset, even when the handshake ends before the
 reset does. If the register-port reset comes while the register port sees the
 core in reset, the pending apply is cancelled and the staging registers return
 to their reset values, so that a power-up state that looks like a pending
-apply never survives. The port sees the core's reset through a two-flop
+apply never survives. The cancel applies in any cycle of the register-port
+reset in which the port sees the core in reset, also when the core's reset
+starts during it. The port sees the core's reset through a two-flop
 synchronizer on its own flag: from two or three ``reg_clk`` cycles after the
-core's reset starts until two or three cycles after it ends. A register-port
-reset that starts within those few cycles of either end finds one state or the
-other, and the outcome is whole either way: the apply is cancelled and the
-core stays not ready with ``CONFIG_LOST``, or it completes with the frozen
-values.
+core's reset starts until two or three cycles after it ends. A core reset
+shorter than one ``reg_clk`` cycle may go unseen, and a register-port reset
+then keeps the pending apply. A register-port reset that starts within those
+few cycles of either end finds one state or the other, and the outcome is
+whole either way: the apply is cancelled and the core stays not ready with
+``CONFIG_LOST``, or it completes with the frozen values.
+
+If a reset pin is first sampled low on edge t of its clock, the logic is in
+reset from edge t+2: the register port still serves a request sampled on
+edge t+1, and east words due up to ``clk`` edge t+3 still leave.
 
 If ``reg_rst_n`` is first sampled high on ``reg_clk`` edge t, the port serves a
 request sampled on edge t+2 or later. If ``rst_n`` is first sampled high on
@@ -540,7 +582,8 @@ Shared resources
        staging registers return to their reset values
    * - a core reset during the handshake
      - the core answers the request again after its reset, with the same
-       frozen values
+       frozen values; a reset that starts after the core has lowered its
+       acknowledge may end the apply with ``CONFIG_LOST`` set instead
    * - a ``STATUS`` read while a core flag changes
      - either value; the order is free
    * - a burst of a pixel before the write-back of its previous burst
