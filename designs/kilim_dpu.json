@@ -64,8 +64,6 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=handshake",
       "+test=sat",
-      "+test=rearm",
-      "+test=apply_reset",
       "+test=reframe",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -64,8 +64,6 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7 +rev=2",
       "+test=handshake +rev=2",
       "+test=sat +rev=2",
-      "+test=rearm +rev=2",
-      "+test=apply_reset +rev=2",
       "+test=reframe +rev=2",
       "+test=random +seed=1 +rev=2",
       "+test=random +seed=2 +rev=2",

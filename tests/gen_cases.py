@@ -766,6 +766,9 @@ def apply_cases(run):
     run.play(segment)
     run.status()
 
+    sweep_after_apply(run)
+    apply_across_core_reset(run)
+
 
 def resets(run):
     start(run)
@@ -1034,8 +1037,7 @@ def random_stream(run, seed):
         run.status()
 
 
-def rearm(run):
-    start(run)
+def sweep_after_apply(run):
     rng = run.rng
     everything = lambda group: [0] + rng.sample(range(1, 512), 511) if group == 0 else rng.sample(range(512), 512)
 
@@ -1101,8 +1103,7 @@ def rearm(run):
     run.status()
 
 
-def apply_reset(run):
-    start(run)
+def apply_across_core_reset(run):
     rng = run.rng
     run.random_config(4)
     run.apply_and_wait()
@@ -1190,12 +1191,10 @@ def reframe(run):
 RUNS = {
     "workload": (workload, 40),
     "order": (order, 80),
-    "apply": (apply_cases, 80),
+    "apply": (apply_cases, 200),
     "reset": (resets, 60),
     "handshake": (handshake, 600),
     "sat": (saturation, 20),
-    "rearm": (rearm, 40),
-    "apply_reset": (apply_reset, 100),
     "reframe": (reframe, 40),
 }
 
