@@ -23,6 +23,7 @@ layout = BUILD_DIR=$(2) $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(3) 2>&1 || { tail -2
 # 15 ps earlier against the partitions' trunks once routed, which no trunk sizing could follow.
 export CTS_ARGS := -max_skew 30
 export PART_CTS_ARGS := -max_skew 12
+export REG_CTS_ARGS := -max_skew 10
 
 # Abstract writer settings, sourced by the views stages
 export ABSTRACT_SCRIPT := tools/abstract.tcl
@@ -33,4 +34,4 @@ EQUIV_TOOL := eqcheck
 
 # Settings that count as inputs of a stage
 SYNTH_COMMAND := $(SYNTH_TOOL) $(SYNTH_SCRIPT) threads=$(THREADS)
-PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS) $(CTS_ARGS) $(PART_CTS_ARGS)
+PNR_COMMAND := $(PNR_TOOL) $(PNR_OPTIONS) $(CTS_ARGS) $(PART_CTS_ARGS) $(REG_CTS_ARGS)
