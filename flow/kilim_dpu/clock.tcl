@@ -51,10 +51,17 @@ foreach name $trunk_buffers {
 
 # Build the register trees
 # The trunk buffers are sinks of the clk tree, and the tree counts the trunk and the partitions' insertion delay behind
-# them as their view gives it. reg_clk gets a small tree of its own. CTS_ARGS carries the tool's bound on skew: without
-# it the tree spent 100 ps of skew between the two columns' trunks on timing.
+# them as their view gives it. CTS_ARGS carries the tool's bound on skew: without it the tree spent 100 ps of skew
+# between the two columns' trunks on timing.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -clk_nets {clk reg_clk} -root_buf BUFx12f_ASAP7_75t_L {*}$cts_args \
+clock_tree_synthesis -clk_nets clk -root_buf BUFx12f_ASAP7_75t_L {*}$cts_args \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
+
+# Build the reg_clk tree on its own bound
+# Under the clk tree's bound the builder left the three registers beside the register port's pins on a branch of
+# their own, 30 ps ahead of the rest.
+set reg_cts_args [expr {[info exists ::env(REG_CTS_ARGS)] ? $::env(REG_CTS_ARGS) : ""}]
+clock_tree_synthesis -clk_nets reg_clk -root_buf BUFx12f_ASAP7_75t_L {*}$reg_cts_args \
     -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
 
 # Move each root buffer to its clock pin
