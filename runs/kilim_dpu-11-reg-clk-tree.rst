@@ -1,5 +1,5 @@
 kilim_dpu-11: the reg_clk tree on a bound of its own
-===================================================
+====================================================
 
 The first top layout of the mended RTL (``bf36cb4``, one more ``reg_clk``
 register, 215 in all) gave a ``reg_clk`` spread of 30.0 ps at the final
