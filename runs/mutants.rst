@@ -470,3 +470,14 @@ the same changes as 3, 7, 29, 108 and 109 above (8: the reset value of
 ``product_valid`` in lane 3; 30: ``copy_valid`` inverted in ``in_valid ||
 copy_valid`` in lane 2). The top's survivors in that run are 20, 28, 94,
 98, 101 and 110, as above (run record *Release 1.4: the release run*).
+
+Release 1.4.1
+-------------
+
+The top's stream input and register block changed. In the partition's and
+the top's sign-off runs of the release-1.4.1 run of ``27e7686`` (and of the
+stopped run of ``c0b1e2d`` before it) the command's draw gives the same
+survivors as release 1.4's run: 3, 8, 30, 108 and 109 in the partition, and
+20, 28, 94, 98, 101 and 110 at the top, each the change named above. No survivor lies in
+``stream_input`` or ``register_block``, so the answers above stand as they
+are (run record *Release 1.4.1: the release run*).

@@ -345,3 +345,32 @@ figure. Each run has a record beside this table.
        tracks)
      - 0
      - 73.8 / 615.2 / 73.8 / 615.6 mW at 1.5 GHz, longest chain 1,003
+   * - top-mend-01
+     - mended top RTL laid out at ``bf36cb4``, bench sections before and
+       after the mend, flat timing with the memories at 10%; sign-off's
+       ``slack`` on that layout
+     - +22.8 (sign-off); flat +18.9
+     - 0
+     - +13.7 (sign-off); flat +12.7
+     - -
+     - 0 router markers
+     - cross-level skew 19.5 ps, ``reg_clk`` spread 30.0 ps
+   * - kilim_dpu-11
+     - ``reg_clk`` tree built on its own 10 ps bound at ``27e7686``;
+       sign-off's ``slack`` on that layout
+     - +43.0 (sign-off); flat +18.9
+     - 0
+     - +13.6 (sign-off); flat +12.7
+     - -
+     - 0 router markers
+     - cross-level skew 19.5 ps, ``reg_clk`` spread 4.4 ps
+   * - release 1.4.1, not finished
+     - release run of ``27e7686``: ``SIGNOFF PASS`` for the partition, the
+       top and the revision-2 partition; own checks of both revisions
+       passed on its build; revision-2 top still running at this record
+     - +8.9 / +43.0 / +7.6 / -
+     - 0
+     - +12.0 / +13.6 / +11.2 / -
+     - -
+     - 0
+     - 73.8 / 615.4 / 73.8 mW, cross-level skew 19.5 ps

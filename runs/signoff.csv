@@ -30,19 +30,19 @@ depth_partition_rev2,timed_endpoints,18304
 depth_partition_rev2,wire_length_um,280337
 kilim_dpu,bench_latency_cycles,11
 kilim_dpu,bench_samples_per_cycle,4
-kilim_dpu,cell_area_um2,4696.99
+kilim_dpu,cell_area_um2,4788.35
 kilim_dpu,core_area_um2,174319
 kilim_dpu,die_area_um2,176178
 kilim_dpu,excepted_endpoints,680
 kilim_dpu,exceptions,10
-kilim_dpu,hold_slack_ns,0.013088
+kilim_dpu,hold_slack_ns,0.013605
 kilim_dpu,max_delays_ns,10.6666
 kilim_dpu,period_ns,0.6666
-kilim_dpu,power_mw,615.16
-kilim_dpu,setup_slack_ns,0.03322
-kilim_dpu,synth_cells,22310
-kilim_dpu,timed_endpoints,34740
-kilim_dpu,wire_length_um,277401
+kilim_dpu,power_mw,615.355
+kilim_dpu,setup_slack_ns,0.043005
+kilim_dpu,synth_cells,22317
+kilim_dpu,timed_endpoints,34744
+kilim_dpu,wire_length_um,275876
 kilim_dpu_rev2,bench_latency_cycles,11
 kilim_dpu_rev2,bench_samples_per_cycle,4
 kilim_dpu_rev2,cell_area_um2,4696.99
