@@ -12,7 +12,12 @@ structure in the *Kilim-DPU specification*.
 Release 1.4 runs ``clk`` at 1.5 GHz (666.6 ps) in ``func``. The function,
 the latency, the ports and their positions, the outline, the macro positions,
 the register port, the scan ports and both revisions are those of release 1.3,
-which ran ``clk`` at 1.35 GHz (740.7 ps).
+which ran ``clk`` at 1.35 GHz (740.7 ps). Release 1.4.1 mends the framing,
+the sweep arming after an apply and the apply handshake across a core reset
+in the top's RTL (*Kilim-DPU interface*), which adds one ``reg_clk``
+register, and lays out the top again. Its release run had not finished at
+this version of the notes, so the figures below are release 1.4's unless
+they say otherwise.
 
 Figures measured on a layout name the layout or the run that made them.
 Release 1.4 is signed off by |release run|, which rebuilds every level from
@@ -1019,7 +1024,13 @@ The following was not run or not checked in release 1.4:
 - The model check compares each port's worst slack, not each arc of a view,
   and only under the hand-off SDC's drivers and loads.
 - Paths through the memories are timed on their typical view only, with
-  their delays derated by 10% in place of 5%.
+  their delays derated by 10% in place of 5%. Release 1.4's flat timing
+  derated them by 5% only; from release 1.4.1 the flat timing derates them
+  by 10% too.
+- The testbench runs ``reg_clk`` at 100 MHz only. A core reset against the
+  apply handshake at slower ``reg_clk`` is covered by ``make
+  apply-reset-sweep``, whose bench holds the register block and the core
+  control alone.
 - The equivalence check compares the functional mode only. Clock domain
   crossings are checked by sign-off's ``crossings`` check, which passed in
   |top run|.

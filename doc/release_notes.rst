@@ -4,7 +4,51 @@ Kilim-DPU release notes
 Every release of Kilim-DPU was signed off by a release run, which rebuilt
 each level of one commit from an empty build folder and ran the sign-off
 command once a configuration. Release 1.4, at 1.5 GHz (0.6666 ns), is the
-latest.
+latest signed off in full, and release 1.4.1 is in its release run.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends three legal sequences in which release 1.4 lost data at
+its ports, in both revisions, and times the memories at 10% in the flat
+timing of both levels, as the specification asks. The clock, the locked
+limits, the latency of 11 cycles, the ports and their positions, the
+outline, the partition and the revision-2 ECO are release 1.4's. The three
+changes lie in the top's RTL (README, section RTL freeze, and run record
+top-mend-01):
+
+- The load of a configuration clears ``prev_start``. Release 1.4 dropped a
+  whole sweep whose first window followed an apply when the last window
+  before the apply had the start tag, with no status bit.
+- The register port reads ``CONFIG_LOST`` one ``reg_clk`` cycle after the
+  acknowledge has fallen and raises the request again when a core reset
+  has cut the handshake. Release 1.4 lost such an apply when the reset
+  started after the port had seen the acknowledge. ``APPLY_PENDING`` now
+  ends one ``reg_clk`` cycle later.
+- A window opens only on a valid cycle whose ``smp_frame`` is a multiple of
+  4, and a valid cycle outside a window sets ``BURST_ERROR`` when the core
+  is ready and armed. In release 1.4 the framing kept the offset of the
+  first valid cycle after a core reset in a full-rate stream, and every
+  later burst was dropped.
+
+The reference model follows the mended rules, and the bench gained the
+sections that show each defect (run ``apply``) and the run ``reframe``.
+Each failed on release 1.4's RTL and passes now. The own check ``make
+apply-reset-sweep`` sweeps a core reset over the handshake at ``reg_clk``
+periods of 10 to 56.8 ns, which the testbench's fixed 100 MHz cannot. The
+interface and the integration notes give the mended rules, with ten
+statements on resets, the register port, the bins and the legal order
+corrected or added.
+
+Release 1.4.1 is not yet signed off. Its release run, of ``27e7686``,
+rebuilt every level from an empty build folder and gave ``SIGNOFF PASS``
+for the partition and the top of revision 1 and for the revision-2
+partition, with the partition's figures of release 1.4 and the top at
++43.0 ps setup, +13.6 ps hold and 615.4 mW. The own checks of both
+revisions passed on its build. The revision-2 top's sign-off was still
+running at this commit, and the hand-off and its checks follow it.
+The record is ``runs/release-1.4.1.rst``. Until the run has finished,
+release 1.4 stays the latest release signed off in full.
 
 Release 1.4
 -----------
