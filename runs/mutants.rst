@@ -474,10 +474,10 @@ copy_valid`` in lane 2). The top's survivors in that run are 20, 28, 94,
 Release 1.4.1
 -------------
 
-The top's stream input and register block changed. In the partition's and
-the top's sign-off runs of the release-1.4.1 run of ``27e7686`` (and of the
-stopped run of ``c0b1e2d`` before it) the command's draw gives the same
-survivors as release 1.4's run: 3, 8, 30, 108 and 109 in the partition, and
-20, 28, 94, 98, 101 and 110 at the top, each the change named above. No survivor lies in
-``stream_input`` or ``register_block``, so the answers above stand as they
-are (run record *Release 1.4.1: the release run*).
+The top's stream input and register block changed. In the sign-off runs of
+the release-1.4.1 run of ``ae02f78`` (as in the stopped runs of ``c0b1e2d``
+and ``27e7686`` before it) the command's draw gives the same survivors as
+release 1.4's run: 3, 8, 30, 108 and 109 in the partition in both revisions, and 20,
+28, 94, 98, 101 and 110 at the top, each the change named above. No
+survivor lies in ``stream_input`` or ``register_block``, so the answers
+above stand as they are (run record *Release 1.4.1: the release run*).

@@ -364,13 +364,15 @@ figure. Each run has a record beside this table.
      - -
      - 0 router markers
      - cross-level skew 19.5 ps, ``reg_clk`` spread 4.4 ps
-   * - release 1.4.1, not finished
-     - release run of ``27e7686``: ``SIGNOFF PASS`` for the partition, the
-       top and the revision-2 partition; own checks of both revisions
-       passed on its build; revision-2 top still running at this record
-     - +8.9 / +43.0 / +7.6 / -
+   * - release 1.4.1, all four configurations
+     - release run of ``ae02f78``: ``SIGNOFF PASS`` at both levels of both
+       revisions, own checks, hand-off, endpoint and model checks passed;
+       top's DRC passed in a second draw; the earlier run of ``27e7686`` cut off in the
+       revision-2 top's sign-off
+     - +8.9 / +43.0 / +7.6 / +45.3
      - 0
-     - +12.0 / +13.6 / +11.2 / -
-     - -
+     - +12.0 / +13.6 / +11.2 / +13.6
+     - no gcell edge short of tracks
      - 0
-     - 73.8 / 615.4 / 73.8 mW, cross-level skew 19.5 ps
+     - 73.8 / 615.4 / 73.8 / 615.8 mW at 1.5 GHz, cross-level skew
+       19.5 ps, longest chain 1,003

@@ -45,17 +45,17 @@ kilim_dpu,timed_endpoints,34744
 kilim_dpu,wire_length_um,275876
 kilim_dpu_rev2,bench_latency_cycles,11
 kilim_dpu_rev2,bench_samples_per_cycle,4
-kilim_dpu_rev2,cell_area_um2,4696.99
+kilim_dpu_rev2,cell_area_um2,4788.35
 kilim_dpu_rev2,core_area_um2,174319
 kilim_dpu_rev2,die_area_um2,176178
 kilim_dpu_rev2,eco_cells,0
 kilim_dpu_rev2,excepted_endpoints,680
 kilim_dpu_rev2,exceptions,10
-kilim_dpu_rev2,hold_slack_ns,0.013088
+kilim_dpu_rev2,hold_slack_ns,0.013605
 kilim_dpu_rev2,max_delays_ns,10.6666
 kilim_dpu_rev2,period_ns,0.6666
-kilim_dpu_rev2,power_mw,615.561
-kilim_dpu_rev2,setup_slack_ns,0.03322
-kilim_dpu_rev2,synth_cells,22310
-kilim_dpu_rev2,timed_endpoints,34740
-kilim_dpu_rev2,wire_length_um,277401
+kilim_dpu_rev2,power_mw,615.756
+kilim_dpu_rev2,setup_slack_ns,0.045333
+kilim_dpu_rev2,synth_cells,22317
+kilim_dpu_rev2,timed_endpoints,34744
+kilim_dpu_rev2,wire_length_um,275876
