@@ -9,26 +9,25 @@ from its east edge. It contains eight hardened copies of one partition,
 behaviour at the ports and registers is in the *Kilim-DPU interface*, and its
 structure in the *Kilim-DPU specification*.
 
-Release 1.4 runs ``clk`` at 1.5 GHz (666.6 ps) in ``func``. The function,
-the latency, the ports and their positions, the outline, the macro positions,
-the register port, the scan ports and both revisions are those of release 1.3,
-which ran ``clk`` at 1.35 GHz (740.7 ps). Release 1.4.1 mends the framing,
-the sweep arming after an apply and the apply handshake across a core reset
-in the top's RTL (*Kilim-DPU interface*), which adds one ``reg_clk``
-register, and lays out the top again. Its release run had not finished at
-this version of the notes, so the figures below are release 1.4's unless
-they say otherwise.
+Release 1.4.1 runs ``clk`` at 1.5 GHz (666.6 ps) in ``func``, as release
+1.4 did. The function, the latency, the ports and their positions, the
+outline, the macro positions, the register port, the scan ports and both
+revisions are those of release 1.3, which ran ``clk`` at 1.35 GHz
+(740.7 ps). Release 1.4.1 mends the framing, the sweep arming after an
+apply and the apply handshake across a core reset in the top's RTL
+(*Kilim-DPU interface*), which adds one ``reg_clk`` register, and lays out
+the top again. The partition and the revision-2 ECO are release 1.4's.
 
 Figures measured on a layout name the layout or the run that made them.
-Release 1.4 is signed off by |release run|, which rebuilds every level from
-a clean checkout. Its sign-off runs of the partition and the top in both
-revisions, named |partition run|, |eco run|, |top run| and |eco top run|,
-gave ``SIGNOFF PASS``, and the figures below that name them are theirs. The
-flow's own figures of the release layout are read from the logs of that
-build. Its own checks and hand-off checks are recorded in the run record
-*Release 1.4: the release run*. Where a figure below is still release 1.3's, at
-1.35 GHz, it says so. Those come from that release's run of commit
-``9c9e932`` (run record *Release 1.3: the release run*).
+Release 1.4.1 is signed off by |release run|, which rebuilds every level
+from a clean checkout. Its sign-off runs of the partition and the top in
+both revisions, named |partition run|, |eco run|, |top run| and |eco top
+run|, gave ``SIGNOFF PASS``, and the figures below that name them are
+theirs. The flow's own figures of the release layout are read from the
+logs of that build. Its own checks and hand-off checks are recorded in the
+run record *Release 1.4.1: the release run*. Where a figure below is still
+release 1.3's, at 1.35 GHz, it says so. Those come from that release's run
+of commit ``9c9e932`` (run record *Release 1.3: the release run*).
 
 Outline and pins
 ----------------
@@ -128,7 +127,7 @@ absolute delays, the same at 1.5 GHz and at 1.35 GHz (see `Timing at
 
 Sign-off's ``sdc`` and ``constrained`` checks must pass at both levels, and no
 worst slack may be negative in either mode at SS, TT or FF. The worst
-slacks of release 1.4 at 1.5 GHz are below.
+slacks of release 1.4.1 at 1.5 GHz are below.
 
 .. list-table::
    :header-rows: 1
@@ -149,15 +148,15 @@ slacks of release 1.4 at 1.5 GHz are below.
      - +4,252.1 ps
      - 18,304
    * - |top run|
-     - +33.2 ps
-     - +13.1 ps
-     - +5,266.1 ps
-     - 34,740
+     - +43.0 ps
+     - +13.6 ps
+     - +5,248.6 ps
+     - 34,744
    * - |eco top run|
-     - +33.2 ps
-     - +13.1 ps
-     - +5,266.1 ps
-     - 34,740
+     - +45.3 ps
+     - +13.6 ps
+     - +5,248.6 ps
+     - 34,744
 
 The partition's worst setup and hold paths both run from its ``dl_pixel``
 inputs to the background memory's address, so they rest on the memory's
@@ -185,14 +184,14 @@ A reference pin in the file would be evaluated at each corner, but timers
 read a reference pin differently (see the notes in ``tools/``), and one
 such file for each mode missed sign-off's slack by up to 25 ps. The means
 move with the layout, so take them from the files of your release.
-The means below are those of |release run|, the same in both modes. They
-lie higher than release 1.3's at 1.35 GHz (182.62 ps for the partition and
-366.56 ps for the top's ``clk`` at SS).
+The means below are those of |release run|, the same in both modes.
+Release 1.3's at 1.35 GHz were 182.62 ps for the partition and 366.56 ps
+for the top's ``clk`` at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and revision, release 1.4
+   * - Level and revision, release 1.4.1
      - Clock
      - SS (ps)
      - TT (ps)
@@ -209,14 +208,14 @@ lie higher than release 1.3's at 1.35 GHz (182.62 ps for the partition and
      - 117.83
    * - ``kilim_dpu``, both revisions
      - ``clk``
-     - 381.66
-     - 299.25
-     - 252.75
+     - 376.54
+     - 294.92
+     - 248.77
    * - ``kilim_dpu``, both revisions
      - ``reg_clk``
-     - 128.02
-     - 97.92
-     - 80.69
+     - 142.63
+     - 108.58
+     - 89.26
 
 The token 50 ps budget on the top's test ports in ``func`` is smaller than
 the spread between the reference register's early and late arrival, so those
@@ -248,11 +247,10 @@ of a cell.
 With the present setting all 24 cases agree within 0.161 ps on that build
 (run record *Hand-off SDC check: the router's timer against sign-off's*).
 In |release run|, at 1.5 GHz, all 24 cases pass, with no unconstrained
-endpoint, and the largest difference is 0.297 ps (the top's worst setup in
-``scan_shift`` at TT). ``make handoff-sdc-endpoints``
-times every endpoint of the same netlist and SPEF twice in sign-off's timer,
-under the hand-off file and under the project's constraints as sign-off
-reads them, in both modes at SS, TT and FF. Every endpoint's setup and hold
+endpoint, and the largest difference is 0.133 ps (the partition's worst setup in ``scan_shift`` at TT).
+``make handoff-sdc-endpoints`` times every endpoint of the same netlist and
+SPEF twice in sign-off's timer, under the hand-off file and under the
+project's constraints as sign-off reads them, in both modes at SS, TT and FF. Every endpoint's setup and hold
 slack must agree within 1 ps, an endpoint that only one of them times fails,
 and the hand-off file's worst slacks must be sign-off's own run's within
 1 ps. Its largest differences are given in `Timing views`_.
@@ -325,7 +323,7 @@ netlist).
 .. list-table::
    :header-rows: 1
 
-   * - Level, release 1.4
+   * - Level, release 1.4.1
      - SS
      - TT
      - FF
@@ -334,17 +332,17 @@ netlist).
      - -1.249 ps, ``bin_data[68]`` setup (revision 2)
      - -1.201 ps, ``fw_twiddle[14]`` setup (revision 2)
    * - ``kilim_dpu``
-     - -1.141 ps, ``scan_out[19]`` hold
-     - -0.592 ps, ``scan_out[6]`` hold
-     - -0.547 ps, ``scan_out[6]`` hold
+     - -1.070 ps, ``scan_out[16]`` hold
+     - -0.634 ps, ``scan_out[31]`` hold
+     - -0.580 ps, ``scan_out[16]`` hold
 
 In the same run the endpoint check of the hand-off SDC compared 18,300
-endpoint slacks of the partition (18,304 in revision 2) and 34,729 of the
+endpoint slacks of the partition (18,304 in revision 2) and 34,733 of the
 top in each case, and the largest difference in any of its 24 cases was
 0.001 ps, both between the two sessions and from sign-off's worst slacks.
-Release 1.3's run at 1.35 GHz had given at most 1.545 ps in the model
-check and 0.001 ps in the endpoint check (run record *Release 1.3: the
-release run*).
+Release 1.4's run had given at most 1.608 ps in the model check and
+0.001 ps in the endpoint check (run record *Release 1.4: the release
+run*).
 
 Timing at 1.35 GHz
 ~~~~~~~~~~~~~~~~~~
@@ -378,7 +376,10 @@ that hold the partitions' clock pins, and each of these drives the two
 partitions facing it. Each partition builds its own tree from its pin, and
 ``reg_clk`` has a small tree of its own. The tree builder is bounded to
 12 ps of skew in the partition and 30 ps at the top, because the spread of
-the partition's registers sets most of the skew across the levels.
+the partition's registers sets most of the skew across the levels. It
+builds ``reg_clk``'s tree in a call of its own, bounded to 10 ps, since
+built with ``clk`` under the 30 ps bound its spread came to 30.004 ps (run
+record kilim_dpu-11).
 
 The trunks are balanced against the top's registers once the top is routed
 and extracted, because the register tree comes out faster against the
@@ -422,28 +423,28 @@ The figures below are at the slow corner.
      - Value
      - Source
    * - Insertion delay from the ``clk`` pin to the top's 6,191 registers
-     - 399.4 ps least, 410.9 ps mean, 420.2 ps most
+     - 395.2 ps least, 402.3 ps mean, 408.6 ps most
      - |release run|, final stage
    * - Spread of the top's registers
-     - 20.8 ps
+     - 13.5 ps
      - |release run|, final stage
    * - ``clk`` pin to the partitions' clock pins
-     - 200.0 to 206.2 ps
+     - 193.5 to 193.7 ps
      - |release run|, final stage
    * - Partition's own insertion delay, from its timing view
      - 203.2 ps
      - |release run|, slow view
    * - ``clk`` pin to the partitions' registers
-     - about 403.2 to 409.4 ps, -7.7 to -1.4 ps from the top's mean
+     - about 396.7 to 396.9 ps, -5.7 to -5.5 ps from the top's mean
      - |release run|, final stage
    * - ``clk`` registers in the flat timing of both levels
-     - partitions 394.7 to 420.4 ps, top 399.4 to 420.2 ps
+     - partitions 389.4 to 408.9 ps, top 395.2 to 408.6 ps
      - |release run|, own check ``targets``
    * - Skew across both levels, earliest to latest ``clk`` register
-     - 25.7 ps, against the project's own bound of 30 ps
+     - 19.5 ps, against the project's own bound of 30 ps
      - |release run|, own check ``targets``
-   * - Insertion delay from the ``reg_clk`` pin to its 214 registers
-     - 131.5 ps least, 136.9 ps mean, 138.8 ps most (spread 7.3 ps)
+   * - Insertion delay from the ``reg_clk`` pin to its 215 registers
+     - 150.3 ps least, 153.7 ps mean, 154.6 ps most (spread 4.4 ps)
      - |release run|, final stage
 
 The port budgets count from the mean arrival at the top's registers, not from
@@ -454,10 +455,13 @@ depth-frame writer to the east. Any difference from that comes out of the
 budgets.
 
 Timing of both levels flat, with propagated clocks and the extracted
-parasitics of both, must pass in both modes. In |release run| the own check
-``flat-timing`` passes in both modes, with setup +18.9 ps at the slow corner
-and hold +12.7 ps at the fast corner in ``func``, and +5,260.8 ps setup in
-``scan_shift``.
+parasitics of both, must pass in both modes. The flat session derates the
+136 memories' delays by 10% (0.90 and 1.10), as the partition's
+constraints do, and fails unless it finds all 136. In |release run| the own
+check ``flat-timing`` passes in both modes, with setup +18.9 ps at the slow
+corner and hold +12.7 ps at the fast corner in ``func``, and +5,243.5 ps
+setup in ``scan_shift``. The worst path out of a memory has +243.4 ps of
+setup slack at SS.
 
 Latency
 -------
@@ -602,14 +606,14 @@ memories that they read and write. Each lane has 271 loop registers (the
 sum stage, the selects and the read words). In release 1.3's routed
 partition all but two of those of lanes 1 to 3 lay within their own
 columns, while 117 of lane 0's lay west of its column, most of them around
-the background memory. Release 1.4 leaves the loop as it is, and the
+the background memory. Releases 1.4 and 1.4.1 leave the loop as it is, and the
 placement of its loop registers has not been counted again.
 
 Power
 -----
 
-The power figures are sign-off's on the bench's workload. In release 1.4 at
-1.5 GHz the block drew 615.2 mW (|top run|), about 3.5 W/mm2 of its
+The power figures are sign-off's on the bench's workload. In release 1.4.1 at
+1.5 GHz the block drew 615.4 mW (|top run|), about 3.5 W/mm2 of its
 0.176 mm2, and each partition 73.76 mW (|partition run|), about 0.105 A a
 rail at the typical corner's 0.7 V. The block's figure counts each
 partition at its own run's power. Sign-off's limits are 680 mW for the
@@ -623,7 +627,7 @@ clocks by its enables (see `Clock`_).
    * - Part of the partition's power (mW)
      - Release 1.0, 1.35 GHz
      - Release 1.1, 1.35 GHz
-     - Release 1.4, 1.5 GHz
+     - Releases 1.4 and 1.4.1, 1.5 GHz
    * - Macros
      - 163.3
      - 50.0
@@ -701,8 +705,8 @@ A 40 um array with 16 um pads left 17.4% of drop at the partitions
 (kilim_dpu-06), so the 20 um pitch is a requirement on your bump field.
 
 The static drop limit of 3% a rail is shared as 0.8% for the partition and
-2.2% for the top (*Kilim-DPU specification*, section Power). Release 1.4's
-drops at 1.5 GHz are below.
+2.2% for the top (*Kilim-DPU specification*, section Power). Release
+1.4.1's drops at 1.5 GHz are below.
 
 .. list-table::
    :header-rows: 1
@@ -724,14 +728,14 @@ drops at 1.5 GHz are below.
      - sign-off ``ir``, |eco run|
    * - Top grid
      - 2.2%
-     - 0.912%
-     - 1.151%
+     - 1.018%
+     - 1.387%
      - sign-off ``ir``, |top run|
 
 The own cross-check of the top's grid (``make top-ir``, against 2.2%) and
 the check of both levels together (``make targets-ir``, against 3%) run
 among the release run's own checks, and their results are in the run record
-*Release 1.4: the release run*.
+*Release 1.4.1: the release run*.
 
 Sign-off's ``ir`` check ties a hardened partition's current to the centre
 of each rectangle of its supply pins. The partition's abstract therefore
@@ -805,13 +809,13 @@ Every ``clk`` chain lies within 1% of the chains' mean.
    * - top chains 32, 33 and 34
      - 999, 1,000 and 1,000
    * - top chain 35
-     - 214
+     - 215
 
 A pattern therefore shifts in 1,002 cycles, where release 1.1's top chains
 of up to 2,026 flip-flops took 2,026. The own scan-shift check takes the
 lengths from the scan chain listings and shifts every chain of both
 revisions. It runs among the release run's own checks, and its result is in
-the run record *Release 1.4: the release run*.
+the run record *Release 1.4.1: the release run*.
 
 Scan chain listing
 ~~~~~~~~~~~~~~~~~~
@@ -950,24 +954,24 @@ sample register, so that forwarding, write-back and emission need no change
      - 73.76 mW (|partition run|)
      - 73.81 mW (|eco run|)
    * - Block power, bench workload
-     - 615.2 mW (|top run|)
-     - 615.6 mW (|eco top run|)
+     - 615.4 mW (|top run|)
+     - 615.8 mW (|eco top run|)
 
 What was run and what was not
 -----------------------------
 
-Release 1.4 is signed off by |release run|, which runs ``make signoff`` in a
-clean checkout under the locked limits, with ``clk`` at 0.6666 ns and the
+Release 1.4.1 is signed off by |release run|, which runs ``make signoff``
+in a clean checkout under the locked limits, with ``clk`` at 0.6666 ns and the
 per-macro power of 2.78 mW and 1.34 mW. It rebuilds every level, runs full
 sign-off of all four configurations and the own checks of both revisions,
 writes the hand-off and runs the hand-off checks. Every one of them passed,
 and the run ended with ``signoff: every run passed``. The run record
-*Release 1.4: the release run* gives each result.
+*Release 1.4.1: the release run* gives each result.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run, release 1.4 at 1.5 GHz
+   * - Run, release 1.4.1 at 1.5 GHz
      - Revision 1
      - Revision 2
    * - Partition, full sign-off
@@ -988,10 +992,12 @@ record:
   check, the twiddle fill and readiness check against 1,024 and 2,048
   cycles and its failing case (``make bench-fill-edit``), and the
   background clear check
+- the sweep of a core reset over the apply handshake at ``reg_clk``
+  periods of 10, 23.3, 30 and 56.8 ns (``make apply-reset-sweep``)
 - equivalence of both levels' layout netlists with the RTL, of the
   revision-2 partition with the patched RTL, and the revision-2 top's
   layout against revision 1's (``make eco-top-same``)
-- scan shift from the listings (chains of 214 to 1,003 flip-flops) and
+- scan shift from the listings (chains of 215 to 1,003 flip-flops) and
   reset from all X, in both revisions
 - flat timing of both levels, the targets with the skew across the levels,
   the boundary cuts, and the static drop cross-checks
@@ -999,17 +1005,18 @@ record:
   SS, TT and FF, the endpoint check and the model check, each with its
   failing case
 
-The records of the earlier releases are the run records *Release 1.3: the
-release run*, *Release 1.2: the release run*, *Release 1.1: the release
-runs* and *Release 1.0: the release run*.
+The records of the earlier releases are the run records *Release 1.4: the
+release run*, *Release 1.3: the release run*, *Release 1.2: the release
+run*, *Release 1.1: the release runs* and *Release 1.0: the release
+run*.
 
-The following was not run or not checked in release 1.4:
+The following was not run or not checked in release 1.4.1:
 
 - No simulation with back-annotated delays was run. The own scan and reset
   simulations are zero-delay.
 - The scan capture cycle and test-mode behaviour were not simulated.
 - DRC was judged on sampled windows: 36 of the partition's 152 and 368 of
-  the top's 1,836 in each run. Release 1.4's top layout was judged by the
+  the top's 1,836 in each run. Release 1.4.1's top layout was judged by the
   release run's draw and by the second draw. On release 1.1's first
   top layout both draws had found the same marker, a via of the top 24 nm
   from a via inside a partition at a pin. The partition's abstract now
@@ -1024,13 +1031,18 @@ The following was not run or not checked in release 1.4:
 - The model check compares each port's worst slack, not each arc of a view,
   and only under the hand-off SDC's drivers and loads.
 - Paths through the memories are timed on their typical view only, with
-  their delays derated by 10% in place of 5%. Release 1.4's flat timing
-  derated them by 5% only; from release 1.4.1 the flat timing derates them
-  by 10% too.
+  their delays derated by 10% in place of 5%, at sign-off and in the flat
+  timing.
 - The testbench runs ``reg_clk`` at 100 MHz only. A core reset against the
   apply handshake at slower ``reg_clk`` is covered by ``make
   apply-reset-sweep``, whose bench holds the register block and the core
-  control alone.
+  control alone. The testbench's sweep of a core reset over the handshake
+  stops where the core can end it at seed 1's ``reg_clk`` phase, and later
+  resets are met by its run ``handshake``.
+- After each core reset the testbench's run ``reframe`` checks the words
+  for presence and pixel group only, since every pixel's background is
+  then unknown to the reference model, and it compares no word between
+  ``READY`` and the readiness bound.
 - The equivalence check compares the functional mode only. Clock domain
   crossings are checked by sign-off's ``crossings`` check, which passed in
   |top run|.
@@ -1047,8 +1059,8 @@ The following was not run or not checked in release 1.4:
 .. Runs of the released layouts. A newer run replaces the name here, and
    each figure of that run where it stands above.
 
-.. |release run| replace:: the release-1.4 run of ``00f5768``
-.. |top run| replace:: release-1.4 run, kilim_dpu
-.. |partition run| replace:: release-1.4 run, depth_partition
-.. |eco run| replace:: release-1.4 run, depth_partition_rev2
-.. |eco top run| replace:: release-1.4 run, kilim_dpu_rev2
+.. |release run| replace:: the release-1.4.1 run of ``ae02f78``
+.. |top run| replace:: release-1.4.1 run, kilim_dpu
+.. |partition run| replace:: release-1.4.1 run, depth_partition
+.. |eco run| replace:: release-1.4.1 run, depth_partition_rev2
+.. |eco top run| replace:: release-1.4.1 run, kilim_dpu_rev2

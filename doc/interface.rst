@@ -144,7 +144,7 @@ Chains 32 to 34 run through the rest of the top's ``clk`` registers and chain
 35 through its ``reg_clk`` registers. Every chain stays in one clock domain,
 and each of the 35 ``clk`` chains is within 1% of their mean length, in both
 revisions. The longest ``clk`` chain holds 1,002 flip-flops in revision 1
-and 1,003 in revision 2 (release-1.4 run). The hand-off's scan chain listing gives
+and 1,003 in revision 2 (release-1.4.1 run). The hand-off's scan chain listing gives
 each chain's flip-flops in shift order.
 
 Sample stream

@@ -3,8 +3,8 @@ Kilim-DPU release notes
 
 Every release of Kilim-DPU was signed off by a release run, which rebuilt
 each level of one commit from an empty build folder and ran the sign-off
-command once a configuration. Release 1.4, at 1.5 GHz (0.6666 ns), is the
-latest signed off in full, and release 1.4.1 is in its release run.
+command once a configuration. Release 1.4.1, at 1.5 GHz (0.6666 ns), is the
+latest.
 
 Release 1.4.1
 -------------
@@ -40,15 +40,66 @@ interface and the integration notes give the mended rules, with ten
 statements on resets, the register port, the bins and the legal order
 corrected or added.
 
-Release 1.4.1 is not yet signed off. Its release run, of ``27e7686``,
-rebuilt every level from an empty build folder and gave ``SIGNOFF PASS``
-for the partition and the top of revision 1 and for the revision-2
-partition, with the partition's figures of release 1.4 and the top at
-+43.0 ps setup, +13.6 ps hold and 615.4 mW. The own checks of both
-revisions passed on its build. The revision-2 top's sign-off was still
-running at this commit, and the hand-off and its checks follow it.
-The record is ``runs/release-1.4.1.rst``. Until the run has finished,
-release 1.4 stays the latest release signed off in full.
+The top was laid out again for the new RTL, with its ``reg_clk`` tree
+built in a call of its own under a 10 ps skew bound, which put the spread
+of ``reg_clk``'s 215 registers at 4.4 ps (30.004 ps when built with
+``clk``). The revision-2 top takes the new top's layout unchanged, as
+before. The flat timing of both levels derates the 136 memories by 10% and
+fails unless it finds all of them. The worst path out of a memory reads
++243.4 ps at SS in the release run, and the worst slacks of the flat
+timing, +18.9 ps setup and +12.7 ps hold, pass no memory.
+
+A first release run, of ``c0b1e2d``, was stopped in the top's sign-off,
+because that layout's ``reg_clk`` spread of 30.004 ps lay over the
+project's 30 ps, which the own check ``targets`` had passed only at its
+rounding; ``reg_clk`` is now built on a bound of its own (run record
+kilim_dpu-11). A second run, of ``27e7686``, passed three of its four
+sign-off runs and was cut off with the session during the revision-2
+top's. The release run was made again, of ``ae02f78``, which differs from
+``27e7686`` in documents, records and pictures only. It rebuilt every level from an
+empty build folder, ran the sign-off command once a configuration, then
+the own checks of both revisions, and wrote the hand-off and ran its
+checks, in 6 hours 41 minutes, and ended with ``signoff: every run passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS, hold at FF (ps), func
+     - Power (mW), release 1.4 and 1.4.1
+   * - ``depth_partition``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +8.9, +12.0
+     - 73.8, 73.8
+   * - ``kilim_dpu``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +43.0, +13.6
+     - 615.2, 615.4
+   * - ``depth_partition_rev2``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - +7.6, +11.2
+     - 73.8, 73.8
+   * - ``kilim_dpu_rev2``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - +45.3, +13.6
+     - 615.6, 615.8
+
+``signoff/pending`` was empty, and every own check passed: flat timing
+with the memories at 10%, +18.9 ps setup and +12.7 ps hold; the skew
+across the levels 19.5 ps for ``clk`` and 4.3 ps for ``reg_clk``; the
+top's drop with the partition's own 1.59% VDD and 2.04% VSS; scan shift
+from the listings in both revisions; ``make apply-reset-sweep`` at four
+``reg_clk`` periods. The hand-off SDC check agreed with sign-off within
+0.133 ps in all 24 cases, the endpoint check within 0.001 ps, and the
+model check within 1.608 ps; each edit target failed its edited input, as
+it must. A second DRC draw of the top, on 368 other windows, passed, and
+CI passed from a clean clone of ``ae02f78`` in 41 minutes beside the run.
+``runs/release-1.4.1.rst`` gives the record.
+
+The figures of the README come from the release run of ``ae02f78``. The
+commits after it change documents and records only. The tag ``v1.4.1``
+marks the last commit of release 1.4.1 (see the README, section Releases).
 
 Release 1.4
 -----------

@@ -281,7 +281,7 @@ macro, or a sum of the same pixel still in flight; later frames take the
 loop's own output. The 32-bit complex add follows the select. The sums in
 flight cover the previous burst of the pixel until its write-back is visible
 in the macro. A dropped burst never becomes a sum in flight. The loop keeps
-its single cycle at 1.5 GHz, and release 1.4 changed nothing in it.
+its single cycle at 1.5 GHz, and releases 1.4 and 1.4.1 changed nothing in it.
 
 Twiddle engine
 --------------
@@ -416,7 +416,7 @@ tree. At the top, each partition chain is followed by a segment of the top's
 ``scan_out[4p+k]``, so that the 35 ``clk`` chains are of about equal length.
 The partitions' ``scan_in`` pins stay wired to the top's ports as in the
 RTL. The partition's four chains hold 902, 902, 902 and 903 flip-flops in
-revision 1 (release-1.4 run).
+revision 1 (release-1.4.1 run).
 
 Size
 ----
@@ -460,13 +460,14 @@ outline's 62% utilization. Synthesis therefore reads the slow corner's SLVT
 cells beside LVT, with a leakage price on the SLVT twins. The partition then
 comes to 23,864 cells, 3,609 of them registers, and 8,094 um2 with its
 macros, and
-the top's own logic to 22,318 cells, 6,405 of them registers (synthesis in
-the release-1.4 run). The block thus holds 213,230 cells and 35,277
+the top's own logic to 22,325 cells, 6,406 of them registers (synthesis in
+the release-1.4.1 run). The block thus holds 213,237 cells and 35,278
 registers. The partition's 50 registers beyond the table's figure are the
 32 memory enable registers, the 32-bit ``ram_word`` less the 15-bit
-``base_high`` that it replaced, and the copy of the strap ``side``. The top's 115 are the
+``base_high`` that it replaced, and the copy of the strap ``side``. The top's 116 are the
 twiddle engine's staged operands and step count, its start flag, its 3a
-register and its registered digit selects.
+register and its registered digit selects, and the register port's flag
+that the apply acknowledge has fallen (``ack_fallen``).
 
 Floorplan
 ---------
@@ -479,8 +480,8 @@ channel between them and a row margin, give a core 72.6 um tall. The width
 followed from the area at RTL freeze: 8,220 um2 at 62% needed a core of
 182.6 um, and the outline is 183.7 x 73.7 um. The outline is fixed since
 then, and the floorplan stage fails if a netlist's utilization in it is more
-than half a point from 62%. The release-1.4 netlist gives 62.5%
-(release-1.4 run). The macros keep the positions that the frozen
+than half a point from 62%. The release-1.4.1 netlist gives 62.5%
+(release-1.4.1 run). The macros keep the positions that the frozen
 outline's column widths give, whatever registers are added, because the
 supply vias at their pin edges are cleared for those positions. The widths
 drawn from the current register areas are only reported. The memories' gates
@@ -530,9 +531,10 @@ these drives the two partitions facing it. The top's register tree hangs the
 trunks from its root and is balanced against the partitions' insertion
 delay as their timing views give it. The partition's slow view session also
 writes the mean clock latency of its registers (203.2 ps at SS in the
-release-1.4 run, on the parasitics that sign-off extracts), which the top's
-clock reports use. Each level's clock root buffer, like the first buffer of each
-input, sits at its pin.
+release-1.4.1 run, on the parasitics that sign-off extracts), which the top's
+clock reports use. The top builds the tree of ``reg_clk``'s 215 registers
+apart from ``clk``'s, under a skew bound of its own of 10 ps. Each level's
+clock root buffer, like the first buffer of each input, sits at its pin.
 
 Power
 -----
