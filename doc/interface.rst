@@ -174,6 +174,8 @@ The readout must send bursts in this order:
 - Each pixel group comes at most once in a frame group.
 - ``smp_sweep_start`` is high on every cycle of the bursts of frame group 0,
   and low otherwise.
+- From the write that requests an apply until ``READY``, the readout sends
+  bursts in the order of the new configuration, or none.
 
 Idle cycles (``smp_valid`` low) may come between bursts. With no idle cycles
 the block takes four samples per cycle. One pixel group can then come in two
